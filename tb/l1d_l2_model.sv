@@ -65,12 +65,15 @@ module l1d_l2_model
   bit     hold_w;
   bit     hold_aw;
   bit     hold_ar;
+  bit     held_lines [logic [26:0]];
 
   // A late write reaches the memory only when its response is raised, so that a read taken
   // after the write may still return the old bytes, as AXI allows.
   // A read error fails one beat of the next burst to read_error_line. A write error refuses
   // the next write to write_error_index. Each clears once used unless its sticky bit is set.
+  // read_error_every fails the first beat of every burst.
   bit          read_error_armed;
+  bit          read_error_every;
   bit          read_error_sticky;
   logic [26:0] read_error_line;
   int          read_error_beat;
@@ -139,7 +142,9 @@ module l1d_l2_model
     hold_w = 0;
     hold_aw = 0;
     hold_ar = 0;
+    held_lines.delete();
     read_error_armed = 0;
+    read_error_every = 0;
     read_error_sticky = 0;
     write_error_armed = 0;
     write_error_sticky = 0;
@@ -194,6 +199,7 @@ module l1d_l2_model
           burst.error_beat = read_error_beat;
           if (!read_error_sticky) read_error_armed = 0;
         end
+        if (read_error_every) burst.error_beat = 0;
         bursts.push_back(burst);
         reads_accepted++;
       end
@@ -222,7 +228,7 @@ module l1d_l2_model
             bit older_same_id;
             older_same_id = 0;
             for (int j = 0; j < i; j++) older_same_id |= bursts[j].id == bursts[i].id;
-            if (!older_same_id && bursts[i].ready_cycle <= cycle) begin
+            if (!older_same_id && bursts[i].ready_cycle <= cycle && !held_lines.exists(bursts[i].line)) begin
               ready_count++;
               if (choice < 0 || (interleave && next_random(ready_count) == 0)) choice = i;
             end

@@ -1156,6 +1156,69 @@ module l1d_tb;
     check_memory("random, congested bus");
   endtask
 
+  // replacement
+  function automatic logic [1:0] tree_victim(logic [2:0] tree);
+    return tree[0] ? {1'b1, tree[2]} : {1'b0, tree[1]};
+  endfunction
+
+  function automatic logic [2:0] tree_touch(logic [2:0] tree, logic [1:0] way);
+    logic [2:0] next;
+    next = tree;
+    next[0] = ~way[1];
+    if (way[1]) next[2] = ~way[0];
+    else next[1] = ~way[0];
+    return next;
+  endfunction
+
+  function automatic bit set_busy(int set);
+    if (presenting && current.address[11:5] == 7'(set)) return 1;
+    for (int id = 0; id < 8; id++) begin
+      if (model.load_outstanding(id) && load_address[id][11:5] == 7'(set)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every set runs one load sequence that fills all four ways and then tells every single bit
+  // error of the tree apart. A step is issued in all sets before the next one, so the loads of
+  // one set never overlap and the tree of the specification predicts each hit and miss.
+  task automatic replacement_order();
+    int         order [12];
+    int         resident [128][4];
+    logic [2:0] tree [128];
+    order = '{0, 1, 2, 3, 0, 3, 4, 1, 2, 0, 2, 1};
+    reset_core();
+    wait_cycles(READY_LATEST_EDGE + 2);
+    for (int set = 0; set < 128; set++) begin
+      tree[set] = 3'b000;
+      for (int way = 0; way < 4; way++) resident[set][way] = -1;
+    end
+
+    foreach (order[step]) begin
+      for (int set = 0; set < 128; set++) begin
+        logic [31:0] line;
+        int way;
+        line = line_address(set, 32'h5100 + order[step]);
+        way = -1;
+        for (int w = 0; w < 4; w++) begin
+          if (resident[set][w] == order[step]) way = w;
+        end
+        while (request_queue.size() > 2 || set_busy(set)) @(posedge clk);
+        if (way >= 0) begin
+          push_load(line + 32'(8 * next_random(4)), -1, ERROR_NEVER, 1, 0);
+        end else begin
+          for (int w = 3; w >= 0; w--) begin
+            if (resident[set][w] < 0) way = w;
+          end
+          if (way < 0) way = int'(tree_victim(tree[set]));
+          resident[set][way] = order[step];
+          push_load(line + 32'(8 * next_random(4)), -1, ERROR_NEVER, 0, 1);
+        end
+        tree[set] = tree_touch(tree[set], 2'(way));
+      end
+    end
+    wait_loads();
+  endtask
+
   // a store to the victim's line one to four cycles behind the evicting miss
   task automatic review_victim_store();
     logic [31:0] lines [4];
@@ -1463,6 +1526,39 @@ module l1d_tb;
     l2.read_latency = 6;
   endtask
 
+  // Two loads of one line wait without a fill buffer, with a store to the line between them.
+  // The store must stay held, and the fill that the first replay allocates must take the other
+  // load along, or the older load would read the store's bytes.
+  task automatic parked_loads_around_store(int older, int younger, int set);
+    logic [31:0] target;
+    logic [31:0] held [4];
+    int ids [$];
+    int waited;
+    target = line_address(set, 32'h740 + older);
+    for (int id = 0; id < 8; id++) begin
+      if (id != older && id != younger) ids.push_back(id);
+    end
+    for (int i = 0; i < 4; i++) begin
+      held[i] = line_address(set + 1 + i, 32'h750 + i);
+      l2.held_lines[held[i][31:5]] = 1;
+      push_load(held[i], ids[i]);
+    end
+    waited = 0;
+    while (l2.bursts.size() < 4 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    push_load(target + 8, older);
+    push_store(target + 8, 8'hFF, random_word());
+    push_load(target + 8, younger);
+    wait_queue();
+    wait_cycles(10);
+    l2.held_lines.delete(held[0][31:5]);
+    wait_cycles(40);
+    l2.held_lines.delete();
+    wait_idle();
+  endtask
+
   // reg_rst_n alone while an invalidate-all waits for a slow fill
   task automatic register_reset_during_invalidate();
     logic [31:0] value;
@@ -1542,6 +1638,7 @@ module l1d_tb;
 
   task automatic test_review();
     start_bench();
+    replacement_order();
     review_victim_store();
     review_store_then_load();
     review_hits_under_misses();
@@ -1551,6 +1648,7 @@ module l1d_tb;
     invalidate_clears_hit_way(120);
     write_error_on_hit(95);
     parked_miss_younger_store();
+    for (int older = 0; older < 8; older++) parked_loads_around_store(older, (older + 7) % 8, 2 + 5 * older);
     stuck_tag(97);
     register_reset_during_invalidate();
     write_error_during_fill(100);
@@ -1710,6 +1808,63 @@ module l1d_tb;
     expect_counters("log cleared, counters kept");
   endtask
 
+  // A load whose refetch is pending after its first parity event replays only when the refetch
+  // is installed. Lower fill buffers are held so that the line and its refetch take the chosen
+  // buffer, and another line of the set is then installed with a tag error. Replayed early, the
+  // load would see that error as its second parity event and end with core_rsp_error.
+  task automatic refetch_replay_order(int buffer, int id, int set);
+    logic [31:0] blockers [$];
+    logic [31:0] line;
+    logic [31:0] neighbour;
+    int others [$];
+    longint reads_before;
+    int waited;
+    line = line_address(set, 32'h5B00 + 8 * buffer + id);
+    neighbour = line_address(set, 32'h5C00 + 8 * buffer + id);
+    for (int other = 0; other < 7; other++) begin
+      if (other != id) others.push_back(other);
+    end
+    wait_idle();
+    for (int b = 0; b < buffer; b++) begin
+      blockers.push_back(line_address(set + 20 + b, 32'h5A00 + 8 * buffer + id));
+      l2.held_lines[blockers[b][31:5]] = 1;
+      push_load(blockers[b], others[b]);
+    end
+    reg_write_now(REG_INJECT, inject_data(id, 0));
+
+    reads_before = reads_done;
+    push_load(line + 8, id);
+    waited = 0;
+    while (reads_done == reads_before && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    l2.held_lines[line[31:5]] = 1;
+    waited = 0;
+    while (ar_count(line) < 2 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ar_count(line) < 2) fail("refetch replay order: the line was not fetched again");
+    foreach (blockers[b]) l2.held_lines.delete(blockers[b][31:5]);
+    for (int b = 0; b < buffer; b++) begin
+      while (model.load_outstanding(others[b])) @(posedge clk);
+    end
+
+    reg_write_now(REG_INJECT, inject_tag(1, 0));
+    push_load(neighbour + 16, 7);
+    wait_queue();
+    while (model.load_outstanding(7)) @(posedge clk);
+    l2.held_lines.delete();
+    wait_loads();
+    count_data++;
+    count_tag++;
+    expect_counters("refetch replay order");
+    expect_log(KIND_DATA, set, 1, 0, "refetch replay order");
+    expect_log(KIND_TAG, set, 1, 0, "refetch replay order");
+    reg_write_now(REG_CONTROL, 32'h4);
+  endtask
+
   task automatic test_parity();
     start_bench();
     data_error_once(10);
@@ -1720,6 +1875,9 @@ module l1d_tb;
     store_not_injected(15);
     log_count_saturates(16);
     log_overflow();
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      for (int id = 0; id < 7; id++) refetch_replay_order(buffer, id, 64 + 7 * (buffer % 2) + id);
+    end
     check_memory("parity");
   endtask
 
@@ -1787,6 +1945,30 @@ module l1d_tb;
     count_write++;
   endtask
 
+  // No register sets a counter, so COUNT_READ reaches its limit only through 65535 failed fills,
+  // about 290,000 cycles.
+  task automatic read_error_count_saturates();
+    longint reads_before;
+    int n;
+    watchdog_cycles += 400000;
+    l2.read_latency = 0;
+    l2.read_error_every = 1;
+    reads_before = reads_done;
+    n = 0;
+    while (reads_done - reads_before < 65536) begin
+      while (request_queue.size() > 2) @(posedge clk);
+      push_load(line_address(8 * (n % 16), 32'hA80 + n % 16), -1, ERROR_ALWAYS);
+      n++;
+    end
+    wait_loads();
+    l2.read_error_every = 0;
+    l2.read_latency = 6;
+    count_read = reads_done - reads_before > 65535 ? 65535 : int'(reads_done - reads_before);
+    expect_counters("read error count saturation");
+    reg_write_now(REG_CONTROL, 32'h6);
+    count_read = 0;
+  endtask
+
   task automatic test_axi_errors();
     start_bench();
     for (int beat = 0; beat < 4; beat++) read_error_fill(beat);
@@ -1801,6 +1983,7 @@ module l1d_tb;
     count_write = 0;
     expect_counters("axi errors cleared");
     reg_expect(REG_STATUS, 32'h0, STATUS_MASK, "status after clearing");
+    read_error_count_saturates();
 
     // back-pressure on every channel
     for (int i = 0; i < 3; i++) begin
