@@ -1,0 +1,3 @@
+# expect: layers: signals route on Metal2 to TopMetal1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
