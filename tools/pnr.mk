@@ -1,0 +1,3 @@
+# placement and routing
+OPENROAD_EXE := $(shell command -v laypnr)
+PNR_THREADS ?= 4
