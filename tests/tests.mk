@@ -1,0 +1,75 @@
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+MEMORY_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_,\
+  512x64_c2_bm_bist.v 512x16_c2_bm_bist.v 64x64_c2_bm_bist.v core_behavioral_bm_bist.v)
+TEST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST ?= build/synth/vologda_l1d.v
+
+# The layout netlist is read where the flow left it and never rebuilt here.
+# It becomes the routed netlist once the flow writes one.
+LAYOUT_NETLIST ?= build/flow/vologda_l1d_placed.v
+
+# scan shift through every chain
+SCAN_DIR := build/scan
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+scan_shift = python3 scripts/scan_shift.py --netlist $(1) --log $(2) \
+  --simulate "$(call simulate_netlist,scan_shift_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(1) $(SCAN_BENCH))"
+
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	@$(call scan_shift,$(LAYOUT_NETLIST),$(SCAN_DIR)/scan_shift.log)
+
+# every faulty netlist must fail
+scan-shift-cases:
+	mkdir -p $(SCAN_DIR)/cases
+	@blind=0; \
+	for recipe in tests/cases/scan/*.sed; do \
+	  name=$$(basename $$recipe .sed); \
+	  copy=$(SCAN_DIR)/cases/$$name.v; \
+	  sed -f $$recipe $(LAYOUT_NETLIST) > $$copy || exit 1; \
+	  if cmp -s $$copy $(LAYOUT_NETLIST); then echo "$$name: the recipe changes nothing"; blind=1; continue; fi; \
+	  if $(call scan_shift,$$copy,$(SCAN_DIR)/cases/$$name.log) > $(SCAN_DIR)/cases/$$name.out; then \
+	    echo "$$name: passed"; blind=1; \
+	  else \
+	    echo "$$name: failed as expected: $$(grep -m1 -E '^scan shift: |^chain .*[1-9][0-9]* wrong' $(SCAN_DIR)/cases/$$name.out)"; \
+	  fi; \
+	done; \
+	if [ $$blind = 0 ]; then echo "SCAN SHIFT CASES PASS"; else echo "SCAN SHIFT CASES FAIL"; exit 1; fi
+
+# control outputs after reset, from an all-X start
+XCHECK_DIR := build/xcheck
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+xcheck_rtl = \
+  --run rtl-func "$(call simulate,xcheck_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(1) $(XCHECK_BENCH),+test=func)" \
+  --run rtl-mbist "$(call simulate,xcheck_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(1) $(XCHECK_BENCH),+test=mbist)"
+xcheck_netlist = --needs $(1) \
+  --run $(2)-func "$(call simulate_netlist,xcheck_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(1) $(XCHECK_BENCH),+test=func)" \
+  --run $(2)-mbist "$(call simulate_netlist,xcheck_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(1) $(XCHECK_BENCH),+test=mbist)"
+
+xcheck: $(SYNTH_NETLIST)
+	@python3 scripts/xcheck.py --log-dir $(XCHECK_DIR) $(call xcheck_rtl,$(TEST_RTL)) $(call xcheck_netlist,$(SYNTH_NETLIST),synth)
+
+xcheck-layout:
+	@python3 scripts/xcheck.py --log-dir $(XCHECK_DIR) $(call xcheck_netlist,$(LAYOUT_NETLIST),layout)
+
+# every faulty RTL must fail, each recipe applied to its file in a copy
+xcheck-cases:
+	mkdir -p $(XCHECK_DIR)/cases
+	@blind=0; \
+	for recipe in tests/cases/xcheck/*.sed; do \
+	  name=$$(basename $$recipe .sed); \
+	  copy=$(XCHECK_DIR)/cases/$$name; \
+	  target=$${name%%.*}.sv; \
+	  rm -rf $$copy; mkdir -p $$copy; cp rtl/*.sv $$copy/; \
+	  sed -f $$recipe rtl/$$target > $$copy/$$target || exit 1; \
+	  if cmp -s $$copy/$$target rtl/$$target; then echo "$$name: the recipe changes nothing"; blind=1; continue; fi; \
+	  files=$$(echo $(TEST_RTL) | sed "s|rtl/|$$copy/|g"); \
+	  if python3 scripts/xcheck.py --log-dir $$copy $(call xcheck_rtl,$$files) > $$copy/xcheck.out; then \
+	    echo "$$name: passed"; blind=1; \
+	  else \
+	    echo "$$name: failed as expected: $$(grep -m1 'x check: ' $$copy/xcheck.out)"; \
+	  fi; \
+	done; \
+	if [ $$blind = 0 ]; then echo "X CHECK CASES PASS"; else echo "X CHECK CASES FAIL"; exit 1; fi
+
+.PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases
