@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+SIGNOFF_CONFIG := signoff/vologda_l1d.toml
+SIGNOFF_OUT := build/signoff
+# cores for a sign-off run; empty takes them all
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+include tools/synth.mk
+include tools/sim.mk
+include tools/pnr.mk
+include flow/flow.mk
+include tests/tests.mk
+-include model/model.mk
+
+help:
+	@echo "make test       checks of every landing (function, placement, equivalence, early sign-off, scan, resets)"
+	@echo "make function   sign-off function checks: lock, design, bench, mutants"
+	@echo "make synth      synthesized netlist"
+	@echo "make place      flow through global and detailed placement, with the project's checks"
+	@echo "make equivalence placed netlist against the RTL"
+	@echo "make early      early sign-off of the placed design"
+	@echo "make scan-shift scan shift through every chain of the layout netlist"
+	@echo "make xcheck     four-state check of the control outputs after reset"
+	@echo "make model      protocol models (outside CI)"
+
+# function checks on the RTL and the testbench
+function:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# flow through placement, with the floorplan and scan checks
+place: flow-ci
+
+# constraints and placement before routing
+early: place
+	$(SIGNOFF_RUN) --early $(FLOW_DEF) --out $(SIGNOFF_OUT)/early
+
+# the landing checks
+test: function place equivalence early scan-shift xcheck
+
+.PHONY: help function place early test
