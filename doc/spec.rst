@@ -1,0 +1,1092 @@
+Vologda-L1D specification
+=========================
+
+Vologda-L1D is the level-one data cache of an automotive real-time core. It
+holds 16 KB in four ways of 128 sets with 32-byte lines, protects its data and
+tags with byte parity only, and writes every store through to the
+ECC-protected L2, so a line in the cache is never the only copy. A load that
+finds a parity error invalidates the line, waits for the line to be fetched
+again from L2, and is then replayed. Stores do not allocate.
+
+The block runs on one functional clock, ``clk``, at 120 MHz (8.333 ns) in IHP
+SG13G2. It is about 30,000 cells and twelve SRAM macros, implemented flat as
+the single level ``vologda_l1d``, so every timing, power and layout figure in
+this document belongs to that level and its own timing is its flat timing. A
+load hit returns its data exactly 4 cycles after the request handshake, one
+cycle inside the limit of 5, and the arrays serve one load hit every cycle.
+Loads complete out of order, tagged with the core's load ID, and hits carry on
+under up to four line fills.
+
+The pins and registers, and the outcome wherever requests meet, are given in
+the interface manual (``doc/interface.rst``).
+
+Organization
+------------
+
+Address
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Use
+   * - Tag
+     - [31:12]
+     - 20 bits, compared with the tag entry of each way.
+   * - Set
+     - [11:5]
+     - 128 sets. Bit 11 selects the tag macro pair.
+   * - Word
+     - [4:3]
+     - Doubleword within the line.
+   * - Byte
+     - [2:0]
+     - Ignored. Byte enables select the bytes of a store.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Instances
+     - Macro
+     - Holds
+     - Address
+   * - ``u_data0`` to ``u_data3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - data of way 0 to 3
+     - {set, word}
+   * - ``u_parity0`` to ``u_parity3``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - byte parity of way 0 to 3, bits [7:0]
+     - {set, word}
+   * - ``u_tag0``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ways 0 and 1, sets 0 to 63
+     - set[5:0]
+   * - ``u_tag1``
+     - same
+     - ways 2 and 3, sets 0 to 63
+     - set[5:0]
+   * - ``u_tag2``
+     - same
+     - ways 0 and 1, sets 64 to 127
+     - set[5:0]
+   * - ``u_tag3``
+     - same
+     - ways 2 and 3, sets 64 to 127
+     - set[5:0]
+
+The tag macro of set s and way w is ``u_tag{2 s[6] + w[1]}``. Way w uses bits
+[22:0] of the word when w[0] is 0 and bits [54:32] when it is 1. An entry holds
+the tag in its bits [19:0] and three parity bits in [22:20], over tag bits
+[7:0], [15:8] and [19:16] in that order. Every parity bit, in the tags and in
+the parity macros, is the exclusive OR of the bits it covers, so the group and
+its parity bit hold an even number of ones. Bit i of a parity word covers byte
+i of the data word. Bits that no entry uses (bits [31:23] and [63:55] of a tag
+word, bits [15:8] of a parity word) are written as zero and never read.
+
+Each macro sits in a wrapper (``l1d_sram_data``, ``l1d_sram_parity``,
+``l1d_sram_tag``) that ties A_DLY to 1 and brings out the BIST port. The
+macro inside each wrapper is ``u_macro``, so the macro paths are
+``u_data0/u_macro`` and so on.
+
+A load reads the four data macros, the four parity macros and the two tag
+macros of its set. That is the activity of the back-to-back hit workload that
+sizes the power grid.
+
+Valid bits and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512 valid bits and 384 replacement bits (three for each set) are flops,
+and ``rst_n`` clears them all. Replacement is a tree pseudo-LRU. Bit 0 of a set
+points to the pair (ways 0 and 1, or 2 and 3) to be replaced next, and bits 1
+and 2 point within each pair. A clean hit of a load or a store and a fill's
+install turn every bit on the way's path to point away from it.
+
+The victim of a new fill is chosen in this order:
+
+* after a data parity error in the hit way, that way, so the line is fetched
+  again into the same place
+* the lowest-numbered way that is invalid, or that this lookup found with a
+  tag parity error, and that no pending fill has reserved
+* the way that the tree points to, unless a pending fill has reserved it
+* the lowest-numbered way that no pending fill has reserved.
+
+Some way is always free of reservations when a fill buffer is free, because
+there are four buffers and four ways.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``l1d_core_port``
+     - Core request and response registers, the store credit count and the
+       miss table of parked loads, one entry per load ID.
+   * - ``l1d_arbiter``
+     - Gives each cycle's array slot, planned two cycles ahead, and lowers
+       ``core_req_ready`` in the cycle before each slot that it takes.
+   * - ``l1d_load_pipe``
+     - Tag and way reads, capture registers, tag and data parity checks, tag
+       compare, way select, store-buffer merge and the response register.
+   * - ``l1d_store_buffer``
+     - ``SB_DEPTH`` entries that forward by byte to younger loads and drain in
+       order to L2 and the array.
+   * - ``l1d_fill_buffers``
+     - Four line-fill buffers and their write-back.
+   * - ``l1d_valid_lru``
+     - Valid bits and replacement state.
+   * - ``l1d_axi_master``
+     - AR and R for fills, AW, W and B for stores.
+   * - ``l1d_recovery``
+     - Error log, counters, parity injection, invalidate-all and the
+       register file.
+   * - ``l1d_reg_cdc``
+     - Register handshake between ``reg_clk`` and ``clk``.
+   * - ``l1d_mbist``
+     - March C- on all twelve macros through their BIST ports.
+   * - ``l1d_clock_gate``, ``l1d_sync``, ``l1d_reset_sync``
+     - Wrappers of the clock gate (sg13g2_slgcp_1), the two-flop
+       synchronizer and the reset synchronizer.
+
+``SB_DEPTH`` is a parameter of the top, 16 by default. The requirements accept
+12 to 20 after trial synthesis, and the depth is set within that range so
+that the cell count comes nearest to 30,000. The count is taken after the
+synthesis settings have been chosen for timing, as logic cells without
+buffers and ties, because those settings move it more than the depth does.
+Trial synthesis gives 30,333 logic cells at depth 16 (nearest to 30,000, with
+15 at 29,196) and about 750 for each entry, so the depth is fixed on the
+frozen RTL, where one percent of change moves the answer by one entry.
+
+Load pipeline
+-------------
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - Handshake on the core port. The request register is loaded at the end
+       of the cycle.
+   * - L1
+     - Arbitration. Address, enables and write data reach the macros, which
+       take them at the end of the cycle.
+   * - L2
+     - Macro access. Read data is captured at the end of L2 in registers
+       beside the macros' pins, with no logic between. The set's valid and
+       replacement bits are read.
+   * - L3
+     - Tag parity and compare, data parity of the hit way, way select, and the
+       store-buffer compare against every entry with byte-wise forwarding of
+       the youngest older match and its merge with the selected way. The hit,
+       miss or parity decision is made here.
+   * - L4
+     - ``core_rsp_*`` are driven from registers.
+
+The store-buffer compare, the forwarding and the merge stay in one cycle. A
+store joins the buffer at the end of its own L3, so when a load reaches L3 the
+buffer holds exactly the stores accepted before it that have not retired. The
+parity of all eight bytes of the hit word is checked, whether a byte is
+forwarded or not.
+
+Slots and ready
+~~~~~~~~~~~~~~~
+
+The arrays take one access a cycle. The arbiter gives the L1 slot in this
+order of priority: a fill's write-back, a replay of a parked load, a forced
+store drain, a new request, and a store drain in a cycle that none of these
+uses. In cycle c it chooses the owner of the L1 slot of cycle c+2 and loads
+``core_req_ready`` for cycle c+1 from that choice, so a request accepted in c+1
+always gets the slot in c+2. Ready is therefore low in the cycle before every
+write-back slot (four in a row), replay slot and forced drain slot, no
+accepted request is ever cancelled, and every hit responds exactly 4 cycles
+after its handshake.
+
+Stores are admitted by a credit count of the stores accepted and not yet freed
+from the buffer, including one accepted in the same cycle. Ready requires a
+credit, for loads as well as stores, because it is one signal, so no store
+finds the buffer full in L3. Ready is also low in reset and while ``mbist_en``
+is high or MBIST runs. It stays high during an invalidate-all.
+
+Bypasses
+~~~~~~~~
+
+Valid clears, fill reservations and hit-way changes made in L3 are bypassed
+into the requests in L1 and L2 of the same cycle, so a request never acts on a
+valid bit or a way that an older request has just taken away. The valid and
+replacement bits are read for the set of the request in L2 with every update
+of that cycle applied (a clear wins over a fill's set), and registered for L3.
+Fill reservations, the store buffer, the fill buffers and the miss table are
+read directly in L3. A store hit on a set and way that a pending fill has
+reserved for another line counts as a miss.
+
+Miss table
+~~~~~~~~~~
+
+A load that cannot complete in L3 parks in the miss table entry of its load
+ID. The entry holds the load's address, the fill buffer that it waits on (or
+none while it waits for a free one), the ``parity_seen`` flag and its age
+mask. The age mask is taken in the load's first L3 and has one bit for each
+store-buffer entry then valid, which are exactly the older stores. A bit
+clears when its entry is freed, so a long fill cannot make a younger store
+look older. A replayed load forwards only from the entries in its own age
+mask.
+
+Stores
+------
+
+A store reads only the tags. Its address, data and byte enables are written
+into the tail entry in L1, and at the end of its L3 the entry becomes valid
+with its hit way, or with none on a miss. Each entry holds address [31:3], 64
+bits of data, the byte enables, the hit way and its valid bit, the hold flag,
+a sent flag and a reference to a fill buffer. The youngest older match for
+each byte is found from an age matrix kept with the tail pointer.
+
+The buffer drains in order. The oldest unsent entry raises AW and W together,
+and when it has a hit way it writes that way's data and parity macros in the
+same cycle, with bit masks for its enabled bytes and their parity bits. Such a
+drain uses a cycle in which no request, replay or write-back enters L1, while
+an entry without a hit way needs no array slot and is sent as soon as the
+write path has room. The drain candidate is registered one cycle ahead, so a
+store drains at the earliest two cycles after it entered the buffer. A
+candidate with a hit way that has waited 32 cycles, or any such candidate
+while more than three quarters of the entries are valid (13 of 16), takes the
+next L1 slot as a forced drain.
+
+B responses arrive in order and mark the oldest sent entries. An entry is
+freed from the head of the buffer once it has its OKAY response, except while
+a fill of its line is pending (allocated and not past its last write-back
+slot). Such an entry stays until the fill has written back, because L2 may
+have served the fill's read before the write, and the write-back merges it
+from the buffer. This keeps a store credit a little longer during a fill.
+
+A store in L3 takes the hold flag when its line matches a load parked
+without a fill buffer, or a fill buffer that is not free. In the second case it
+also takes a reference to that fill and the fill's way as its hit way. When a
+fill is allocated, every valid entry of its line takes the fill's way and
+reference, and the unsent ones also take the hold flag. A held entry neither
+drains nor writes until its fill is freed, which is after the write-back and
+after every load waiting on the fill has replayed, because a younger store
+must not reach L2 or the array before those loads have read their data. If the
+fill failed or was cancelled by a write error, the released entries also lose
+their hit way. Entries behind a held entry wait for it, since the buffer
+drains in order.
+
+Whenever a set and way is invalidated or given to a fill for another line,
+every entry whose hit way is that set and way loses it.
+
+Misses and fills
+----------------
+
+A load miss allocates a free fill buffer in L3, reserves the victim way,
+clears its valid bit and issues one read of four beats with the buffer's
+index as ARID. The load parks on that buffer. A line has at most one fill
+buffer. A later load of a line whose fill is pending is a secondary miss and
+parks on the same buffer. A miss that finds no free buffer, or that arrives
+while an invalidate-all is waiting, or whose line's fill has already written
+back and is still replaying its loads, parks without a buffer and keeps its
+line address. Younger requests carry on past all of them.
+
+When a buffer is free and no invalidate-all is waiting, the loads parked
+without a buffer replay one at a time, and a replay that still misses
+allocates the fill of its line in L3. Any of them may allocate, and every load
+parked on that line joins the fill. The fill's age mask is the AND of the age
+masks of all its loads, including secondary misses that join later, which is
+the mask of the oldest of them, so the write-back merges exactly the stores
+older than every waiting load. Younger stores of the line stay held.
+
+A fill buffer holds the line address, the victim way, 256 data bits and that
+age mask. The AR channel takes one read every two cycles at most, lowest
+buffer index first, and R beats are registered at the port before use.
+
+After the last beat the fill buffer writes the line back in four consecutive
+array slots. Each word is selected when its slot is planned, merged one cycle
+before the slot with the store-buffer entries in the fill's age mask (the
+youngest for each byte), and its parity is computed on the way to the macros.
+Entries that L2 has already answered with OKAY take part, because they stay
+in the buffer until the write-back. The tag, valid bit and replacement state
+are written with the last word. The waiting loads then replay one a slot,
+lowest load ID first, ahead of new requests, each forwarding only from the
+entries in its own age mask, and respond as hits.
+
+If an entry of the fill's line retires with a write error before the fill's
+last write-back slot, or in the same cycle, the fill is cancelled. It still
+writes back its data but does not set the valid bit. Its waiting loads
+replay, miss again and fetch the line afresh, which no longer holds the
+refused bytes.
+
+Parity errors
+-------------
+
+A tag parity error in a valid way clears that way's valid bit and is logged
+with its set, way and kind. Hit or miss is then decided on the clean ways
+alone, so an error in another way never turns a clean hit into a miss. This
+holds for loads and stores. When several valid ways fail in one lookup, every
+failing way is cleared and one event is logged for the lowest of them.
+
+A lookup of a load is a parity event when it finds a data parity error in its
+hit way, or finds no clean hit while some valid way had a tag parity error.
+Each miss table entry keeps a ``parity_seen`` flag for its load. At the first
+parity event the load logs it, clears the way or ways, sets the flag and parks
+as a miss, so the line is fetched again. At the second parity event of the
+same load it responds with ``core_rsp_error`` set, logs a repeated event,
+clears the failing way or ways, counts in COUNT_REPEAT and fetches nothing.
+This covers a stuck tag bit as well as a stuck data bit, because a replay that
+misses on a way whose tag failed is itself a parity event, so a hard fault
+cannot hold a load forever.
+
+A parity clear of a way, by the lookup of a load or of a store, also counts
+as a parity event for every other load that still waits to replay from the
+fill that wrote that way. Without this, a load whose way is always cleared by
+another lookup before its own replay (a load earlier in load ID order, or a
+store to the line) misses without an event of its own and is refetched
+without end.
+
+The INJECT register inverts one chosen parity bit at the next fill's
+write-back, in all four data words or in the tag entry. It lets the testbench
+and the system software exercise the whole recovery path, in the sense of the
+fault injection described in "System-Level Test Architectures and
+Standards", section "Hardware/Software dependability analysis from
+High-Level descriptions". Store drain writes are never injected.
+
+AXI errors
+----------
+
+An R beat with a response other than OKAY fails the whole fill. Its remaining
+beats are still taken, the line is not installed and its way stays invalid,
+one read error is logged after the last beat, every load waiting on the fill
+is answered through a replay slot with ``core_rsp_error`` set, and held
+stores are released.
+
+A B response other than OKAY is logged with the entry's set and hit way. It
+clears that way's valid bit if the entry still holds the way, because the
+array may hold bytes that L2 refused, strips that way from every other entry,
+and cancels a pending fill of the entry's line as described above. The entry
+is never merged into a fill, and it is freed without waiting.
+
+Invalidate-all
+--------------
+
+No hardware keeps the two cores' caches coherent, so the register file has an
+invalidate-all command (CONTROL bit 0). The recovery controller holds
+``invalidate_request`` high until the core returns ``invalidate_done``. While
+the request is high, no fill is allocated, so new misses park without a
+buffer, and hits carry on. When every fill buffer is free, which is after every
+pending fill has written back and its loads have replayed, every valid bit
+and every store-buffer hit way is cleared in one cycle. A store entering the
+buffer in that cycle enters without a hit way, and a request in L2 sees the
+cleared state. ``invalidate_done`` pulses in the next cycle, the register write
+is acknowledged, and the controller takes no new command until the request
+has fallen.
+
+Register port and recovery
+--------------------------
+
+Crossing
+~~~~~~~~
+
+``l1d_reg_cdc`` carries each register command from ``reg_clk`` to ``clk`` and
+its acknowledge back. Every register port input is registered on ``reg_clk``
+first, and ``reg_ack`` and ``reg_rdata`` are ``reg_clk`` registers. The request
+crosses as a level through a two-flop synchronizer, and the command fields
+follow as qualified data that the ``reg_clk`` side holds still while the
+request is high. The acknowledge returns the same way, with the read data held
+still on the ``clk`` side. This is the handshake form of synchronizer in the
+sense of "System-Level Test Architectures and Standards", section "Clock
+Domain Crossing Static Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - ``reg_clk`` side
+   * - IDLE
+     - When the registered request is 1 and the synchronized acknowledge is
+       0, capture address, write flag and data, raise the request to ``clk``
+       and go to WAIT.
+   * - WAIT
+     - When the synchronized acknowledge is 1, capture the read data, raise
+       ``reg_ack``, drop the request to ``clk`` and go to DONE.
+   * - DONE
+     - Hold ``reg_ack`` high until the registered request is 0, then drop it
+       and go to IDLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - ``clk`` side
+   * - IDLE
+     - When the synchronized request is 1, issue the command to
+       ``l1d_recovery`` for one cycle and go to BUSY.
+   * - BUSY
+     - If the synchronized request falls, set ``aborted``. When the command
+       is done, go to IDLE without acknowledging if ``aborted`` is set or the
+       request is 0. Otherwise hold the read data, raise the acknowledge and
+       go to ACK.
+   * - ACK
+     - When the synchronized request is 0, drop the acknowledge and go to
+       IDLE.
+
+The crossings, which the crossing check must find, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - From
+     - To
+     - Kind
+   * - ``u_reg_cdc.cmd_req`` (``reg_clk``)
+     - ``u_reg_cdc.u_req_sync``
+     - two-flop synchronizer
+   * - ``u_reg_cdc.ack`` (``clk``)
+     - ``u_reg_cdc.u_ack_sync``
+     - two-flop synchronizer
+   * - ``u_reg_cdc.hold_write``, ``hold_addr``, ``hold_wdata``
+     - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
+     - data qualified by the request synchronizer
+   * - ``u_reg_cdc.rdata_hold``
+     - ``reg_rdata``
+     - data qualified by the acknowledge synchronizer
+   * - ``rst_n``
+     - ``u_reg_cdc.u_clk_reset_on_reg``
+     - reset synchronizer in ``reg_clk``
+
+Three details make each reset of one side safe alone. ``reg_ack``, once
+raised, stays high until ``reg_req`` falls, whatever the ``clk`` side does. A
+new request passes to ``clk`` only when the synchronized acknowledge is low.
+The ``clk`` reset also clears, asynchronously, the ``reg_clk`` flops that
+synchronize the acknowledge, and the ``clk`` side's read data and command
+fields have no reset, so a transfer cut by a ``clk`` reset never returns a mix
+of two values.
+
+Recovery controller
+~~~~~~~~~~~~~~~~~~~
+
+``l1d_recovery`` holds every register of the map and carries out each command
+in one ``clk`` cycle, except invalidate-all, which ends when the core reports
+it done. It takes in one cycle one event from each of three sources: the load
+pipeline (a tag, data or repeated parity error in L3), the fill buffers (a
+failed fill) and the AXI master (a write error). It registers them and logs
+them in the next cycle, in that order, into distinct entries. One lookup can
+find two events (a tag parity error in another way and a data parity error
+in the hit way), so the load pipeline's events wait in a queue of four and
+leave it one a cycle. A register read returns the value at the start of its
+``clk`` cycle. A log clear and an event in the same cycle act in that order,
+so no event is lost. The log, counter and injection rules are given with the
+registers in the interface manual.
+
+MBIST
+-----
+
+``l1d_mbist`` runs March C- on all twelve macros in parallel through their
+BIST ports: write 0 everywhere, then ascending read 0 and write 1, ascending
+read 1 and write 0, descending read 0 and write 1, descending read 1 and write
+0, and a final read 0 everywhere. Each operation takes one cycle, so the
+march over 512 addresses takes 5,120 cycles, and a run ends 5,129 cycles
+after it starts. The tag macros take part only at
+addresses 0 to 63, through their own memory enable. The write data of each
+macro is all zeros or all ones, inverted in the first element for the macros
+selected by the fault injection map, and the bit masks are all ones.
+
+Read data is compared through the load pipeline's capture registers, which
+load from A_DOUT in every cycle, with no enable, so the comparison runs two
+cycles behind the read. Only used bits are compared: 64 data bits, parity bits
+[7:0], and tag bits [22:0] and [54:32]. A mismatch sets the macro's bit in the
+fail map.
+
+A run starts when ``mbist_en`` is high as the synchronized ``rst_n`` ends, and
+again on a rerun write while ``mbist_en`` is high. While it runs the core port
+is blocked. The results are on ``mbist_done`` and ``mbist_fail`` and in the
+MBIST register.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - mbist
+     - Drives
+   * - ``clk``
+     - 8.333 ns
+     - 40 ns
+     - 8.333 ns
+     - every cache flop, the macros' A_CLK and A_BIST_CLK
+   * - ``reg_clk``
+     - 33.333 ns
+     - 40 ns
+     - 33.333 ns
+     - the register port side of ``l1d_reg_cdc``
+
+The two clocks are asynchronous. In the shift mode both run at 40 ns (25 MHz),
+and a scan capture cycle runs at the same period.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 0
+   * - mbist
+     - 0
+     - 0
+     - 1
+
+The mode pins are static and change only while both resets are asserted.
+``test_mode`` bypasses both reset synchronizers, so the reset pins reach the
+flops directly and the scan chains control every reset. ``scan_en`` is the
+test enable of every clock gate and the scan enable of every scan flop.
+
+Resets
+~~~~~~
+
+Each clock has an active-low reset, ``rst_n`` and ``reg_rst_n``. Each is
+asserted asynchronously and released through ``l1d_reset_sync``, a two-flop
+synchronizer in its own domain, so the domain leaves reset on the second
+rising edge of its clock after the pin rises. No port accepts a transfer while
+the logic behind it is in reset: ``core_req_ready``, ``core_rsp_valid``, every
+AXI valid, ``m_axi_bready`` and ``m_axi_rready`` are low while ``clk`` is in
+reset, and ``reg_ack`` is low while ``reg_clk`` is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Minimum
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears the state of every ``clk`` unit (pipeline, miss table, store
+       buffer, fill buffers, valid and replacement bits, AXI master,
+       register file, MBIST) and every output register, and the ``reg_clk``
+       flops that synchronize the acknowledge. Data registers that are always
+       written before use (store-buffer entries, fill data, capture
+       registers, pipeline addresses) have no reset. Outstanding loads are
+       dropped, and L2's port is reset with it. A
+       register transfer in flight is not cut: its command is carried out
+       again after the reset and then acknowledged, or it had already been
+       acknowledged.
+   * - ``reg_rst_n``
+     - 3 ``reg_clk`` cycles
+     - Clears the ``reg_clk`` side of the crossing, ``reg_ack`` and
+       ``reg_rdata``. The cache and the register file are untouched. A command
+       already passed to ``clk`` finishes without an acknowledge, and the next
+       request is served only after that.
+
+The ``rst_n`` minimum is twice the synchronizer's depth, which lets both of
+its flops and L2's port, reset by the same pin, see the reset under any phase
+of the pin. The ``reg_rst_n`` minimum must let the ``clk`` side see the request
+fall and drop its acknowledge, which takes at most 4 ``clk`` cycles (two for
+the synchronizer, one for the state change and one for the acknowledge
+register), or 33.3 ns. Three ``reg_clk`` cycles are 100 ns, so the
+acknowledge is low before the ``reg_clk`` side can take a new request. When
+both resets are asserted together, each meets its own minimum.
+
+``rst_n`` is also the AXI interface's reset. AXI4 requires both ends of an
+interface to be reset together, so L2's port for this master is reset with
+it, while L2's contents are kept. Otherwise a write data beat after the reset
+could pair with an address accepted before it, or an old read burst could
+fill a new fill buffer of the same ID.
+
+The first access is allowed in the first cycle after the synchronized reset
+ends. ``core_req_ready`` rises at the earliest on the second ``clk`` edge after
+``rst_n`` rises.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the cell and macro areas at 53% starting
+utilization and a 1.6:1 core. Starting utilization is the synthesized cells
+(after the scan swap) and the macros over the core area. The cell area below is
+that of the trial netlist (31,748 cells, ``SB_DEPTH`` 16). The floorplan
+script computes the outline again by the same rule from every new netlist, and
+the figures in this section move with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - 512x64 macro
+     - 784.48 x 191.34 um = 150,102 um2, four of them
+   * - 512x16 macro
+     - 236.8 x 191.34 um = 45,309 um2, four of them
+   * - 64x64 macro
+     - 784.48 x 64.36 um = 50,489 um2, four of them
+   * - Macro area
+     - 983,603 um2
+   * - Cell area after scan
+     - 557,678 um2 synthesized, plus 94,392 um2 for the larger scan flops,
+       652,070 um2
+   * - Core area at 53%
+     - (652,070 + 983,603) / 0.53 = 3,086,176 um2
+   * - Core at 1.6:1
+     - 2221.92 x 1387.26 um (4629 sites of 0.48 um, 367 rows of 3.78 um),
+       53.07% utilization
+   * - Die
+     - core plus 20.16 um at the west and east and 22.68 um (six rows) at
+       the south and north, 2262.24 x 1432.62 um
+
+The margins hold the power ring (4 um from the core, two rings 5 um wide and
+2 um apart, 16 um in all) and leave at least 4 um to the die edge. The south
+and north margins are whole rows, so the die origin stays on the row grid.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Every macro has all its signal pins on one long edge (the bottom edge in R0)
+and blocks Metal1 to Metal4. Every macro keeps R0 or MX, so its pin edge faces
+a channel of logic. The macros stand in two columns against the south edge,
+ways 0 and 1 flush with the west edge of the core and ways 2 and 3 flush with
+the east edge. Between the columns lies the spine, and above them the north
+band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - West column (east column) from south to north
+     - Orient
+     - y from (um)
+     - y to (um)
+     - Pins face
+   * - south strip
+     -
+     - 0
+     - 25.20
+     -
+   * - ``u_data1`` (``u_data3``)
+     - MX
+     - 25.20
+     - 216.54
+     - data channel
+   * - data channel
+     -
+     - 216.54
+     - 316.68
+     -
+   * - ``u_data0`` (``u_data2``)
+     - R0
+     - 316.68
+     - 508.02
+     - data channel
+   * - gap
+     -
+     - 508.02
+     - 538.02
+     -
+   * - ``u_tag2`` (``u_tag3``)
+     - MX
+     - 538.02
+     - 602.38
+     - tag channel
+   * - tag channel
+     -
+     - 602.38
+     - 672.42
+     -
+   * - ``u_tag0`` (``u_tag1``)
+     - R0
+     - 672.42
+     - 736.78
+     - tag channel
+   * - gap
+     -
+     - 736.78
+     - 766.92
+     -
+   * - ``u_parity0``, ``u_parity1`` (``u_parity2``, ``u_parity3``)
+     - MX
+     - 766.92
+     - 958.26
+     - north band
+   * - north band
+     -
+     - 958.26
+     - 1387.26
+     -
+
+Coordinates are from the core's south-west corner, with each macro snapped up
+to the 0.48 x 0.42 um grid. The heights do not depend on the outline. The west
+column spans x 0 to 784.48 um and the east column x 1437.12 to 2221.60 um, so
+the spine is 652.64 um wide and the column 958.26 um high, which leaves a
+north band of 429.00 um. The parity pair of each column sits on its spine
+side, 5 um apart (west x 306.24 to 784.48, east x 1437.12 to 1915.84), so the
+rest of that level of the column is logic beside the west and east edges.
+
+The data channel (100.14 um) and the tag channel (70.04 um) come from the
+review's track count, which found about 375 nets between two 512x64 macros and
+the spine and about 305 for two tag macros. Each channel is held to 60% of its
+Metal3 and Metal5 tracks, which is 193 nets for a data channel and 134 for a
+tag channel. To stay within that, the two macros of a channel share their
+write data and address nets, bit masks are driven from 8 byte-enable nets (2
+way-select nets on a tag macro) fanned out beside the pins, BIST write data
+and masks are decoded beside the pins from one pattern net per macro, unused
+tag bits are tied beside the macro, and the logic that combines the two
+macros' read data (the partial way select, the byte parity and the BIST
+compare) is fenced into the channel, where no other cell may stand. The
+capture registers and the tie cells of constant macro pins are fixed in the
+rows beside their pins. Rows keep a 10 um halo from every macro so that the
+pin edges stay free for the router. The trial placement carries about 266
+nets out of each data channel and 129 and 146 out of the tag channels, so the
+data channels need the full two-way select of data and parity before the
+spine to meet their budget.
+
+The 30 um gaps between back-to-back macros hold two rows for spare cells
+between the halos. They are needed because without them a point inside the
+parity or tag macros lies about 140 um from the nearest row in the vertical
+direction alone, which leaves no room for the 150 um spare-cell distance.
+
+The south strip holds spare cells and decap. The data channel holds the
+capture registers, the byte parity trees and the two-way partial select of
+its column, and it opens into the spine, where the two columns' halves are
+selected and merged with the store buffer's forwarded bytes. The tag channel
+holds the tag capture, parity and compare for its two ways. The north band
+holds the core port logic under the core pins, the store buffer beside it
+toward the center, the fill buffers and AXI master under the AXI pins, and
+the recovery controller, register crossing and MBIST controller near the west
+edge, beside the register and test pins. Buses from the north pins therefore
+reach their logic without crossing a macro, and Metal5 carries east-west wires
+over the macros between the power straps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 62
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - north
+     - 441
+     - Metal4
+     - Evenly over the core width, at 2221.92 / 441 = 5.04 um pitch.
+   * - west
+     - 96
+     - Metal3
+     - From the top of the core down at 4.2 um (ten tracks), beside the north
+       band, down to 984.1 um.
+
+The core sits to the west of the block's channel and L2 to the east, so the
+north edge carries, from west to east: the core request group, the core
+response group, ``clk`` and ``rst_n``, then the AXI write address, write data,
+write response, read address and read data groups. Within a group the signals
+follow the order of the top's port list, and each bus runs from bit 0 at the
+west. The west edge carries, from north to south, the register port group
+(``reg_clk`` first) and then the test group, in port list order, each bus from
+bit 0 at the north. ``clk`` therefore lands at x 904 um, above the spine. The
+order is written in ``flow/pin_order.txt`` and the pin script follows it.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare-cell groups stand on a grid of 12 columns (the core width over 12,
+185.16 um, the first at half a pitch) and ten rows: the south strip (y 7), the
+data channel (y 228.5 and 304.7), the lower gap (y 523), the tag channel
+(y 614.4 and 660.4), the upper gap (y 751.8) and the north band (y 970.3,
+1178 and 1380). That gives 120 groups, and the farthest point of the core
+lies 144.1 um from one, inside the 150 um limit. A group is one
+sg13g2_dfrbpq_1, one sg13g2_mux2_1, one sg13g2_a21oi_1, one sg13g2_buf_2, two
+sg13g2_nand2_1, two sg13g2_nor2_1 and two sg13g2_inv_1 (125.2 um2), so the
+groups hold 15,024 um2. That is 2.30% of the trial netlist's cell area and
+covers 2% up to 751,000 um2 of cells, which leaves room for the buffers of
+timing repair. A larger design gets more cells in each group.
+
+Decap cells fill at least half of the empty row sites, before detailed
+routing, and filler cells the rest. Metal and active fill follow the kit's
+density rules.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps running east-west,
+TopMetal1 straps running north-south, and a ring on Metal5 and TopMetal1. The
+TopMetal1 straps are 3.2 um wide at 75.6 um pitch for each net, and connect
+to the Metal1 rails through via stacks and to the Metal5 straps. Over the
+logic, Metal5 straps are 1.8 um wide at 75.6 um pitch for each net.
+
+The macros' supply pins are upright Metal4 stripes: VSS! over the whole
+height, VDD! over the 38.8 um next to the pin edge, and VDDARRAY! over the
+rest, which on the 64x64 macro is only 18.9 um high (at the top in R0, at the
+bottom in MX). Each macro gets its own Metal5 straps, 3 um wide at 45 um pitch
+with VDD and VSS 8 um apart, offset so that a VDD strap runs along the middle
+of its VDDARRAY! band. The grid script checks that every supply band of
+every macro is crossed by a whole strap of its net. No signal uses TopMetal1,
+and the block draws no TopMetal2, so the kit's TopMetal2 spacing rule (TM2.bR)
+has nothing to judge here. A script shows that there is no TopMetal2 shape.
+
+Taps
+~~~~
+
+The chip's TopMetal2 feeds five taps per net onto TopMetal1. They lie on one
+line at the core's mid-height (y 693.6 um), on the TopMetal1 strap of the net
+nearest to 1/10, 3/10, 5/10, 7/10 and 9/10 of the core width (x 222.2, 666.6,
+1111.0, 1555.3 and 1999.7 um), so each tap feeds an equal fifth of the width
+and the longest run along a strap is half the core height. These points are
+the power sources of the drop analysis, and the integration notes ask the chip
+grid for them.
+
+Drop budget
+~~~~~~~~~~~
+
+Static drop is limited to 2% of the supply on each net at 1.25 times the
+power of back-to-back load hits. Drop scales with current, so this is 1.6% at
+the workload's own power, which is the figure that sign-off measures at the
+typical corner (19.2 mV at 1.20 V). The block is one level, so it takes the
+whole budget below the taps.
+
+In the workload every cycle reads four data macros (68.9 pJ each at the
+typical corner), four parity macros (19.6 pJ) and two tag macros (39.1 pJ),
+432 pJ in all, or 52 mW at 120 MHz. With about 28 mW of logic and clock tree
+the estimate is 80 mW, 67 mA on each net. A resistive model of the straps
+above, with the macro currents placed on the macros and the logic spread over
+the rest, gives about 9.1 mV (0.76%) at the far south corners. That leaves a
+factor of 2.1 for the vias, the power estimate and current crowding, and the
+sign-off drop analysis on the routed layout replaces this estimate.
+
+Clocking
+--------
+
+The ``clk`` pin is on the north edge above the spine. Its tree runs down the
+spine, branches east and west along each channel to the macros' A_CLK and
+A_BIST_CLK pins (at the middle of each macro's pin edge) and to the capture
+registers beside the pins, and spreads across the north band. The macro clock
+pins are balanced with their capture registers, because the read path has
+only 0.8 ns of slack. Buffers on the tree drive at most eight sinks, the IHP
+fanout limit for clocks. ``reg_clk`` has its own small tree in the north band's
+west part.
+
+Clock gates (``l1d_clock_gate``, sg13g2_slgcp_1) serve the store-buffer
+entries, the fill-buffer data and the log registers, with ``scan_en`` as their
+test enable. A gate whose flops have an asynchronous reset is also enabled
+while its domain is in reset, because a reset held low from power-up has no
+falling edge, and in simulation those flops then take their reset value only
+at a clock edge. After the tree the constraints are read again, so the port
+budgets follow the real clock arrival.
+
+Timing budgets
+--------------
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the fast corner,
+with 0.25 ns setup and 0.05 ns hold uncertainty and 5% early and late derates
+on cells and nets. Port delays are measured from the mean arrival of the clock
+at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget at the slow corner
+   * - Macro read (L2)
+     - A_CLK to A_DOUT is 6.42 to 6.56 ns, 6.89 ns with the 5% derate. With
+       0.25 ns uncertainty, about 0.3 ns setup of a scan flop and 0.1 ns of
+       derate on about 1 ns of clock tree, 0.8 ns remains, so nothing but a
+       short wire may stand between A_DOUT and its capture register.
+   * - Macro inputs (L1)
+     - Setup at the macro is 0.3 to 0.85 ns by slew, which leaves about
+       6.8 ns from the request register through the arbiter to the pins,
+       up to 1 mm away.
+   * - L3
+     - (8.333 - 0.25 - 0.3 - 0.1) / 1.05 - 0.4 ns of clock to output gives
+       about 6.9 ns of logic and wire. The store-buffer branch is the
+       longest, at about 2.5 ns of gates plus the wire from the north band to
+       the spine.
+   * - Core inputs and outputs
+     - 3.3 ns outside, so about 4.5 ns to a register near the pin. Load
+       20 fF.
+   * - AXI inputs and outputs
+     - 4.6 ns outside, so about 3.2 ns to a register near the pin. Load
+       50 fF.
+   * - Register port
+     - Half of 33.333 ns outside, on each side. Load 20 fF.
+   * - Test ports
+     - Half of their clock's period outside (20 ns in the shift mode; 4.17 ns
+       for ``mbist_done`` and ``mbist_fail`` on ``clk``). Load 20 fF.
+   * - Crossings and reset inputs
+     - ``set_max_delay`` of 8.333 ns and no hold check, because each ends in a
+       synchronizer or carries data that the handshake holds still.
+
+Every input is driven by an sg13g2_buf_4. Every output comes from a register,
+and no path runs from an input pin to an output pin. The constant AXI outputs
+are ties and have no timing.
+
+Test structures
+---------------
+
+Scan
+~~~~
+
+Every flop becomes a scan flop after the floorplan, and eight chains are
+stitched by location after global placement: chains 0 to 6 on ``clk``
+(``scan_in[6:0]`` to ``scan_out[6:0]``) and chain 7 on ``reg_clk``. No chain
+mixes clocks, so no lockup latch is needed. The chains of one clock are
+balanced to within one flop. No chain ends on a synchronizer's first stage.
+``scan_en`` gets its own buffer tree. In the RTL ``scan_out`` is driven 0, and
+the chains exist only in the layout.
+
+Memory BIST
+~~~~~~~~~~~
+
+The macros' own BIST ports are driven by ``l1d_mbist`` (see MBIST above), so
+the functional data paths to the macros carry no test multiplexers. The
+results are readable through the register port, which is the kind of
+instrument access that "System-Level Test Architectures and Standards"
+describes in its opening section. The BIST simulation runs on the final
+netlist as part of the hand-off.
+
+Verification
+------------
+
+Models
+~~~~~~
+
+The ordering and replay rules of the store buffer, fill buffers and pipeline
+are the main hazard of the design, so they are model-checked in Murphi under
+``make model`` before their RTL is written. Both models use two lines of one
+set, two loads, two stores and two fill buffers, the smallest size at which a
+fill's victim can collide with a store's hit way, and check data, order and
+deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Scope
+   * - ``model/messages.m``
+     - Loads, stores, the store buffer, fill buffers and the AXI read and
+       write channels, reordered as AXI allows. A message that a state does
+       not expect is an error. Two lines of one set in two ways, two loads,
+       two stores, two fill buffers, three store-buffer entries, two beats a
+       line, and at most one rare event in a run (a stuck or soft parity
+       error, a read or write error, or an invalidate-all).
+   * - ``model/pipeline.m``
+     - L1 to L3 cycle by cycle, with the arbiter's slots, the miss table,
+       store buffer, fill buffers and valid bits, and only the stalls and
+       bypasses given here. Two lines, two ways and two fill buffers as
+       symmetric sets, two loads, two stores, two store-buffer entries, two
+       beats a line, and one stuck parity bit at most.
+
+Both models hold one value for a whole line, so byte enables, words and
+forwarding by byte are left to the testbench, as are the register port,
+MBIST and the replacement order (a model may pick any allowed victim). A load
+that waits for a third fill is reported as an endless refetch. The models
+keep the store mask of the first plan, where the RTL keeps acknowledged
+entries in the buffer until the write-back, and that difference is covered by
+the testbench alone. They let only the oldest parked load allocate, as the
+plan does. The message model can also check the RTL's rule (any parked load
+allocates and the fill merges the AND of its loads' age masks) with its
+``and_age_masks`` switch, which ``make model`` leaves off.
+
+``make model`` runs both models, which must pass, and then each model again
+with one fix switched off, which must end in its counterexample: the age
+taken at acceptance, no hold for parked lines, no repeat rule for tag parity,
+no cancel on a write error, no charge of waiting loads, and no L3 bypass.
+Each counterexample also becomes a directed scenario in
+``tests/cases/scenarios.txt``, which the testbench run ``cases`` replays.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench (``tb/l1d_tb.sv``) is written from the interface
+manual by someone other than the RTL's author. It checks every load against
+the reference model (``tb/l1d_ref_model.sv``) and drives an L2 model
+(``tb/l1d_l2_model.sv``) with random latencies, back-pressure and interleaved
+read beats. Every run prints ``FIGURE load_hit_latency_cycles``, and the last
+line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Back-to-back load hits after warm-up. Prints ``FIGURE
+       load_hits_per_cycle`` (must be 1.0) and the power window.
+   * - ``random``
+     - Random loads and stores against the reference model.
+   * - ``review``
+     - One directed test for each review finding that the testbench can
+       show, and the invalidate-all and parked-load cases.
+   * - ``parity``
+     - Data, tag and repeated parity errors by injection, including a stuck
+       tag bit (sticky injection).
+   * - ``axi_errors``
+     - Read and write error responses, including a write error during a
+       fill's write-back.
+   * - ``resets``
+     - Each reset alone in mid-traffic and at its minimum length, both
+       together, a random start state, a reset in each cycle of a register
+       transfer, and an access in the first cycle after each reset.
+   * - ``register``
+     - Register map, log, counters, injection register and invalidate-all.
+   * - ``mbist``
+     - MBIST passing, and failing with an injected map.
+   * - ``cases``
+     - The directed scenarios, including the models' counterexamples.
+
+Sign-off
+~~~~~~~~
+
+The sign-off command checks the testbench on the RTL and the netlists,
+coverage and mutants, equivalence, crossings, timing in every mode and
+corner, the layout, the power grid and drop, DRC and LVS. The project's own
+scripts cover the rest: a scan shift simulation through every chain on the
+final netlist, a short four-state simulation in which no control output is
+unknown after reset, starting and final utilization, the decap share of
+empty sites, the spare-cell distance, pin sides and order, macro orientation,
+chains and routing layers, and the absence of TopMetal2.
+
+References
+----------
+
+"System-Level Test Architectures and Standards", sections "System-Level Test
+Architectures and Standards", "Clock Domain Crossing Static Verification" and
+"Hardware/Software dependability analysis from High-Level descriptions".
