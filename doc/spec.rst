@@ -305,7 +305,8 @@ line address. Younger requests carry on past all of them.
 When a buffer is free and no invalidate-all is waiting, the loads parked
 without a buffer replay one at a time, and a replay that still misses
 allocates the fill of its line in L3. Any of them may allocate, and every load
-parked on that line joins the fill. The fill's age mask is the AND of the age
+parked on that line joins the fill, including one whose replay is in the
+pipeline at that moment. The fill's age mask is the AND of the age
 masks of all its loads, including secondary misses that join later, which is
 the mask of the oldest of them, so the write-back merges exactly the stores
 older than every waiting load. Younger stores of the line stay held.
@@ -946,7 +947,7 @@ at the port registers.
    * - Register port
      - Half of 33.333 ns outside, on each side. Load 20 fF.
    * - Test ports
-     - Half of their clock's period outside (20 ns in the shift mode; 4.17 ns
+     - Half of their clock's period outside (20 ns in the shift mode, 4.17 ns
        for ``mbist_done`` and ``mbist_fail`` on ``clk``). Load 20 fF.
    * - Crossings and reset inputs
      - ``set_max_delay`` of 8.333 ns and no hold check, because each ends in a
@@ -1020,9 +1021,14 @@ that waits for a third fill is reported as an endless refetch. The models
 keep the store mask of the first plan, where the RTL keeps acknowledged
 entries in the buffer until the write-back, and that difference is covered by
 the testbench alone. They let only the oldest parked load allocate, as the
-plan does. The message model can also check the RTL's rule (any parked load
-allocates and the fill merges the AND of its loads' age masks) with its
-``and_age_masks`` switch, which ``make model`` leaves off.
+plan does. The message model has a switch, ``and_age_masks``, for the RTL's
+rule (any parked load allocates and the fill merges the AND of its loads' age
+masks), which ``make model`` leaves off. With it on, the model joins only the
+loads parked at that moment and ends in a counterexample: an older load whose
+replay is in flight when a younger load of the line allocates is left out of
+the AND, and it then hits a line merged with a store younger than itself. The
+RTL also joins a load whose replay is in flight, so it is not open to that
+case, but the model does not yet check the RTL's rule.
 
 ``make model`` runs both models, which must pass, and then each model again
 with one fix switched off, which must end in its counterexample: the age
