@@ -1,0 +1,116 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is setup slack at
+the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns uncertainty. Before
+the clock tree, clocks are ideal and hold is not judged. Area is the
+standard-cell area of the placed design, scan flops and repair buffers
+included. Overflow is the trial global route's, in tracks. No run has
+reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - flow bring-up netlist, 24,165 cells
+     - trial global route
+     - -0.662
+     - 
+     - not judged
+     - 474
+     - 
+     - 557,552
+     - r02_placement_bringup
+   * - S2
+     - same, read registers fixed at the pins
+     - placed
+     - memory reads +0.993
+     - 
+     - not judged
+     - 
+     - 
+     - 554,150
+     - r02_placement_bringup
+   * - T1
+     - RTL of 00:31, 36,989 cells
+     - placed, no setup repair
+     - -10.465
+     - -12,017.8
+     - not judged
+     - 
+     - 
+     - 744,229
+     - r02_placement_bringup
+   * - T2
+     - same
+     - placed, setup repair
+     - +0.629
+     - 0
+     - not judged
+     - 1,924
+     - 
+     - 743,724
+     - r02_placement_bringup
+   * - T3
+     - same, ties fixed at the pins
+     - trial global route
+     - +0.714
+     - 0
+     - not judged
+     - 942
+     - 
+     - 744,717
+     - r02_placement_bringup
+   * - T4
+     - same, channel density 20%
+     - trial global route
+     - +0.991
+     - 0
+     - not judged
+     - 44
+     - 
+     - 739,183
+     - r02_placement_bringup
+   * - T5
+     - RTL of 00:47, 31,036 cells
+     - trial global route
+     - +0.991
+     - 0
+     - not judged
+     - 30
+     - 
+     - 699,429
+     - r03_channel_fences
+   * - T6
+     - same, channel fences
+     - trial global route
+     - +0.839
+     - 0
+     - not judged
+     - 18
+     - 
+     - 700,643
+     - r03_channel_fences
+   * - T7
+     - committed RTL (e4b6418), 31,748 cells
+     - trial global route
+     - +0.633
+     - 0
+     - not judged
+     - 157
+     - 
+     - 704,611
+     - r03_channel_fences
+
+Synthesis trials, the cell count and the choice of SB_DEPTH are recorded in
+r01_trial_synthesis.
