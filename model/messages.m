@@ -11,9 +11,9 @@ const
   cancel_on_write_error: true;
   charge_waiting_loads: true;
 
-  -- true lets any waiting load allocate, with one fill buffer a line and one parked replay in flight,
+  -- false lets any waiting load allocate, with one fill buffer a line and one parked replay in flight,
   -- and the fill merges the stores in the and of the age masks of its loads
-  and_age_masks: false;
+  oldest_allocates: true;
 
   -- at most one rare event in a run (stuck or soft parity error, read or write error, invalidate-all)
   rare_events: 1;
@@ -212,10 +212,10 @@ begin
   if exists f: BufferId do fill_open(f) & fills[f].line = x endexists then
     return decide_wait;
   endif;
-  if hold_parked_lines & !and_age_masks & exists k: LoadId do k < l & load_parked_on(k, x) endexists then
+  if hold_parked_lines & oldest_allocates & exists k: LoadId do k < l & load_parked_on(k, x) endexists then
     return decide_park;
   endif;
-  if and_age_masks & exists f: BufferId do fills[f].phase != fill_free & fills[f].line = x endexists then
+  if !oldest_allocates & exists f: BufferId do fills[f].phase != fill_free & fills[f].line = x endexists then
     return decide_park;
   endif;
   if invalidate_pending | !free_fill() then
@@ -479,7 +479,7 @@ begin
       endfor;
       loads[l].phase := load_wait;
       loads[l].buffer := f;
-      if and_age_masks then
+      if !oldest_allocates then
         for s: StoreId do
           fills[f].owner_age[s] := fills[f].owner_age[s] & loads[l].age[s];
         endfor;
@@ -524,7 +524,7 @@ begin
           if loads[k].phase = load_parked & loads[k].line = x then
             loads[k].phase := load_wait;
             loads[k].buffer := f;
-            if and_age_masks then
+            if !oldest_allocates then
               for s: StoreId do
                 fills[f].owner_age[s] := fills[f].owner_age[s] & loads[k].age[s];
               endfor;
@@ -577,8 +577,8 @@ ruleset l: LoadId do
 
   rule "replay parked miss"
     loads[l].phase = load_parked & pipe_count < pipe_depth & free_fill() & !invalidate_pending
-    & !(hold_parked_lines & !and_age_masks & exists k: LoadId do k < l & load_parked_on(k, loads[l].line) endexists)
-    & !(and_age_masks & exists k: LoadId do loads[k].phase = load_pipe & loads[k].started & isundefined(loads[k].buffer) endexists)
+    & !(hold_parked_lines & oldest_allocates & exists k: LoadId do k < l & load_parked_on(k, loads[l].line) endexists)
+    & !(!oldest_allocates & exists k: LoadId do loads[k].phase = load_pipe & loads[k].started & isundefined(loads[k].buffer) endexists)
   ==>
   begin
     loads[l].phase := load_pipe;

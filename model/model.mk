@@ -11,11 +11,21 @@ define model_pass
 	@grep -A2 'State Space Explored' $(MODEL_BUILD)/$(1).log | tail -1 | sed 's/^\s*/$(1): /'
 endef
 
+# run a model with a rule switched off that must still pass: model, deadlock check, run name, switch
+define model_variant
+	sed -e 's/^  $(4): true;/  $(4): false;/' model/$(1).m > $(MODEL_BUILD)/$(3).m
+	grep -q '^  $(4): false;' $(MODEL_BUILD)/$(3).m
+	$(MODEL_RUMUR) --deadlock-detection $(2) --output $(MODEL_BUILD)/$(3).c $(MODEL_BUILD)/$(3).m
+	$(MODEL_CC) -o $(MODEL_BUILD)/$(3) $(MODEL_BUILD)/$(3).c -lpthread
+	timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$(3) > $(MODEL_BUILD)/$(3).log 2>&1 || { tail -60 $(MODEL_BUILD)/$(3).log; echo "model $(3) failed"; exit 1; }
+	@grep -A2 'State Space Explored' $(MODEL_BUILD)/$(3).log | tail -1 | sed 's/^\s*/$(3): /'
+endef
+
 # switch fixes off and expect the counterexample: model, deadlock check, run name, switches, expected messages
 # the threads race, so a run can end in any of the symptoms of its fault
 define model_expect
 	sed $(foreach switch,$(4),-e 's/^  $(switch): true;/  $(switch): false;/') model/$(1).m > $(MODEL_BUILD)/$(3).m
-	test $$(grep -c '^  [a-z0-9_]*: false;' $(MODEL_BUILD)/$(3).m) -eq $(words $(4))
+	$(foreach switch,$(4),grep -q '^  $(switch): false;' $(MODEL_BUILD)/$(3).m &&) true
 	$(MODEL_RUMUR) --deadlock-detection $(2) --output $(MODEL_BUILD)/$(3).c $(MODEL_BUILD)/$(3).m
 	$(MODEL_CC) -o $(MODEL_BUILD)/$(3) $(MODEL_BUILD)/$(3).c -lpthread
 	! timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$(3) > $(MODEL_BUILD)/$(3).log 2>&1
@@ -23,7 +33,7 @@ define model_expect
 	@grep -hoE '$(5)' $(MODEL_BUILD)/$(3).log | head -1 | sed 's/^/$(3): /'
 endef
 
-model: model-messages model-pipeline model-plan
+model: model-messages model-pipeline model-variants model-plan
 
 model-tool:
 	@command -v rumur > /dev/null || { echo "make model needs rumur (Debian package rumur)"; exit 1; }
@@ -35,6 +45,12 @@ model-messages: model-tool
 
 model-pipeline: model-tool
 	$(call model_pass,pipeline,stuttering)
+
+# the fill's merge mask as the and of the masks of all its loads, with any waiting load allocating
+# it holds with pipeline timing, and fails in the message model, where a replay can wait without limit
+model-variants: model-tool
+	$(call model_variant,pipeline,stuttering,pipeline_and_masks,oldest_allocates)
+	$(call model_expect,messages,stuck,messages_and_masks,oldest_allocates,load returns data other than)
 
 # each fix of the review and of the design cases, switched off alone
 model-plan: model-tool
@@ -50,4 +66,4 @@ model-plan: model-tool
 	$(call model_expect,pipeline,stuttering,pipeline_no_tag_repeat,repeat_tag_parity,waits for a third fill)
 	$(call model_expect,pipeline,stuttering,pipeline_no_charge,charge_waiting_loads,waits for a third fill)
 
-.PHONY: model model-tool model-messages model-pipeline model-plan
+.PHONY: model model-tool model-messages model-pipeline model-variants model-plan

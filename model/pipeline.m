@@ -12,6 +12,10 @@ const
   repeat_tag_parity: true;
   charge_waiting_loads: true;
 
+  -- false lets any waiting load allocate, with one fill buffer a line and one parked replay in flight,
+  -- and the fill merges the stores in the and of the age masks of its loads
+  oldest_allocates: true;
+
   -- one stuck parity bit at most
   rare_events: 1;
 
@@ -208,7 +212,10 @@ begin
   if exists f: BufferId do fill_open(f) & fills[f].line = x endexists then
     return decide_wait;
   endif;
-  if hold_parked_lines & exists k: LoadId do k < l & load_parked_on(k, x) endexists then
+  if hold_parked_lines & oldest_allocates & exists k: LoadId do k < l & load_parked_on(k, x) endexists then
+    return decide_park;
+  endif;
+  if !oldest_allocates & exists f: BufferId do fills[f].phase != fill_free & fills[f].line = x endexists then
     return decide_park;
   endif;
   if !free_fill() then
@@ -410,6 +417,11 @@ begin
       endfor;
       loads[l].phase := load_wait;
       loads[l].buffer := f;
+      if !oldest_allocates then
+        for s: StoreId do
+          fills[f].owner_age[s] := fills[f].owner_age[s] & loads[l].age[s];
+        endfor;
+      endif;
     case decide_park:
       loads[l].phase := load_parked;
       undefine loads[l].buffer;
@@ -452,6 +464,11 @@ begin
              & loads[k].line = x then
             loads[k].phase := load_wait;
             loads[k].buffer := f;
+            if !oldest_allocates then
+              for s: StoreId do
+                fills[f].owner_age[s] := fills[f].owner_age[s] & loads[k].age[s];
+              endfor;
+            endif;
           endif;
         endfor;
       endif;
@@ -627,7 +644,11 @@ function replay_candidate(l: LoadId): boolean;
 begin
   return loads[l].phase = load_replay
          | (loads[l].phase = load_parked & free_fill()
-            & !(hold_parked_lines & exists k: LoadId do k < l & load_parked_on(k, loads[l].line) endexists));
+            & !(hold_parked_lines & oldest_allocates & exists k: LoadId do k < l & load_parked_on(k, loads[l].line) endexists)
+            & !(!oldest_allocates & exists k: LoadId do
+                  (loads[k].phase = load_planned | (loads[k].phase = load_pipe & loads[k].started))
+                  & isundefined(loads[k].buffer)
+                endexists));
 end;
 
 function store_credits_used(): 0..2;
