@@ -1015,25 +1015,65 @@ deadlock.
        beats a line, and one stuck parity bit at most.
 
 Both models hold one value for a whole line, so byte enables, words and
-forwarding by byte are left to the testbench, as are the register port,
-MBIST and the replacement order (a model may pick any allowed victim). A load
-that waits for a third fill is reported as an endless refetch. The models
-keep the store mask of the first plan, where the RTL keeps acknowledged
-entries in the buffer until the write-back, and that difference is covered by
-the testbench alone. They let only the oldest parked load allocate, as the
-plan does. The message model has a switch, ``and_age_masks``, for the RTL's
-rule (any parked load allocates and the fill merges the AND of its loads' age
-masks), which ``make model`` leaves off. With it on, the model joins only the
-loads parked at that moment and ends in a counterexample: an older load whose
-replay is in flight when a younger load of the line allocates is left out of
-the AND, and it then hits a line merged with a store younger than itself. The
-RTL also joins a load whose replay is in flight, so it is not open to that
-case, but the model does not yet check the RTL's rule.
+forwarding by byte are left to the testbench, as are resets, the register
+port, MBIST, the error log, the 32-cycle forced drain and the replacement
+order (a model may pick any allowed victim). A load that waits for a third
+fill is reported as an endless refetch. The message model has no cycle
+timing, so the L3 bypass is checked by the pipeline model alone. The pipeline
+model has no AXI errors, soft errors or invalidate-all, accepts AR at once,
+and leaves out the check that every load can still be answered from every
+state, because that check alone takes about 260 s there (deadlock is caught
+as a stuttering state and by the third-fill limit). The models keep the store
+mask of the first plan, where the RTL keeps acknowledged entries in the
+buffer until the write-back, and that difference is covered by the testbench
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - State bits
+     - States
+     - Time on 4 threads
+   * - ``messages``
+     - 219
+     - 1,199,353
+     - about 60 s
+   * - ``pipeline``
+     - 300
+     - 451,492
+     - about 50 s
+   * - ``pipeline`` with the RTL's allocation rule
+     - 300
+     - 503,718
+     - about 53 s
+
+The RTL lets any waiting load of a line allocate its fill, and the fill
+merges the stores in the AND of the age masks of all its loads. The pipeline
+model passes with that rule. The message model, which lets a replay wait in
+its queue without limit, fails with it: an older load whose replay is still
+in flight when a younger load allocates reads a line merged with a store
+younger than itself. The rule therefore rests on a timing fact of the
+pipeline, which the design must keep: a replay in flight reaches L3, and
+joins the fill, two cycles after its slot, long before the fill's first
+write-back slot, which needs at least the AR, four R beats and the planning
+cycles.
+
+The models found two more rules that the design must keep. A fill that ends
+without setting its valid bit (a read error, or cancelled by a write error)
+takes its way away from every store-buffer entry that took it at allocation.
+A parity clear of a way by any lookup counts as a parity event for every
+load still waiting to replay from the fill that wrote the way (review row
+18). They also show that a request accepted in the cycle of a fill's last
+write-back slot reaches L1 ahead of the first replay, so replays are not
+ahead of every new request. No data fault follows from it.
 
 ``make model`` runs both models, which must pass, and then each model again
 with one fix switched off, which must end in its counterexample: the age
 taken at acceptance, no hold for parked lines, no repeat rule for tag parity,
-no cancel on a write error, no charge of waiting loads, and no L3 bypass.
+no cancel on a write error, no charge of waiting loads, and no L3 bypass,
+and the message model with the RTL's allocation rule, which must end in the
+counterexample above.
 Each counterexample also becomes a directed scenario in
 ``tests/cases/scenarios.txt``, which the testbench run ``cases`` replays.
 
