@@ -14,6 +14,7 @@ module l1d_tb;
   localparam int  STORE_ENTRIES = CONFIG_VALUE[7:0];
   localparam int  FORCED_DRAIN_LIMIT = 48;
   localparam int  REGISTER_TIMEOUT = 4000;
+  localparam int  STUCK_FILL_LIMIT = 2;
   localparam real REG_CLK_PERIOD_NS = 33.333;
   localparam real REG_CLK_PHASE_NS = 5.129;
 
@@ -135,6 +136,9 @@ module l1d_tb;
   int          load_error_mode [8];
   bit          load_must_hit [8];
   bit          load_must_miss [8];
+  int          load_fills_at_accept [8];
+  bit          load_fill_limit_hit [8];
+  bit          fill_limit_active;
   longint      load_accept_cycle [8];
   logic [31:0] load_address [8];
   bit          error_allowed;
@@ -153,6 +157,7 @@ module l1d_tb;
   logic [26:0] arid_line [4];
   bit          arid_busy [4];
   longint      reads_done;
+  int          line_fills_done [logic [26:0]];
   longint      writes_done;
   longint      last_store_cycle;
   longint      last_write_cycle;
@@ -255,6 +260,25 @@ module l1d_tb;
     return 0;
   endfunction
 
+  function automatic int fills_done(logic [31:0] address);
+    if (line_fills_done.exists(address[31:5])) return line_fills_done[address[31:5]];
+    return 0;
+  endfunction
+
+  // With a stuck tag bit every fill a load waits on gives it one parity event, found by its own
+  // lookup or charged by the lookup that cleared the way, so it must answer by its second fill.
+  // Counting completed reads leaves room for a fill already in flight when the load came.
+  function automatic void check_fill_limit(logic [26:0] line);
+    for (int id = 0; id < 8; id++) begin
+      if (model.load_outstanding(id) && load_address[id][31:5] == line && !load_fill_limit_hit[id] &&
+          fills_done({line, 5'b0}) - load_fills_at_accept[id] > STUCK_FILL_LIMIT) begin
+        load_fill_limit_hit[id] = 1;
+        fail($sformatf("load id %0d of %h still waits after %0d fills of its line", id, load_address[id],
+                       fills_done({line, 5'b0}) - load_fills_at_accept[id]));
+      end
+    end
+  endfunction
+
   // clocks
   initial begin
     clk = 1'b0;
@@ -354,7 +378,10 @@ module l1d_tb;
     count_repeat = 0;
     count_read = 0;
     count_write = 0;
+    fill_limit_active = 0;
     for (int i = 0; i < 8; i++) begin
+      load_fills_at_accept[i] = 0;
+      load_fill_limit_hit[i] = 0;
       load_error_mode[i] = ERROR_NEVER;
       load_must_hit[i] = 0;
       load_must_miss[i] = 0;
@@ -539,6 +566,8 @@ module l1d_tb;
         arid_busy[m_axi_rid] = 0;
         line_busy_until[arid_line[m_axi_rid]] = cycle + FILL_MARGIN;
         reads_done++;
+        line_fills_done[arid_line[m_axi_rid]] = fills_done({arid_line[m_axi_rid], 5'b0}) + 1;
+        if (fill_limit_active) check_fill_limit(arid_line[m_axi_rid]);
       end
     end
 
@@ -689,6 +718,8 @@ module l1d_tb;
     load_must_miss[current.id] = current.must_miss;
     load_accept_cycle[current.id] = cycle;
     load_address[current.id] = current.address;
+    load_fills_at_accept[current.id] = fills_done(current.address);
+    load_fill_limit_hit[current.id] = 0;
     accepted_loads++;
     if (window_active) begin
       if (window_loads == 0) begin
@@ -763,6 +794,10 @@ module l1d_tb;
   task automatic wait_queue();
     while (request_queue.size() > 0 || presenting) @(posedge clk);
   endtask
+
+  function automatic bit loads_pending();
+    return request_queue.size() > 0 || presenting || model.outstanding_loads() > 0;
+  endfunction
 
   task automatic wait_loads();
     wait_queue();
@@ -1865,6 +1900,110 @@ module l1d_tb;
     reg_write_now(REG_CONTROL, 32'h4);
   endtask
 
+  task automatic clear_errors();
+    reg_write_now(REG_CONTROL, 32'h6);
+    count_tag = 0;
+    count_data = 0;
+    count_repeat = 0;
+    count_read = 0;
+    count_write = 0;
+  endtask
+
+  // Only the first lookup after each fill of a stuck line finds the tag error, so the other loads
+  // of that fill depend on being charged with it. Joiners with lower ids keep the first loads last
+  // in replay order.
+  task automatic shared_stuck_tag(string what, int set, int ids [$], int store_after = -1, int store_delay = -1,
+                                  int joins = 0);
+    logic [31:0] line;
+    logic [31:0] value;
+    int fills_before;
+    int loads;
+    int fills;
+    int waited;
+    int found;
+    int fills_start;
+    int latency;
+    line = line_address(set, 32'h5D);
+    preload_line(line);
+    wait_idle();
+    clear_errors();
+    latency = l2.read_latency;
+    l2.read_latency = 20;
+    fills_before = ar_count(line);
+    fills_start = fills_done(line);
+    fill_limit_active = 1;
+    reg_write_now(REG_INJECT, inject_tag(set % 3, 1));
+
+    loads = 0;
+    foreach (ids[k]) begin
+      push_load(line + 32'(8 * (k % 4)), ids[k], ERROR_ALWAYS);
+      loads++;
+      if (k == store_after) push_store(line + 32'(8 * ((k + 1) % 4)), 8'h3C, random_word());
+    end
+    if (store_delay >= 0) begin
+      waited = 0;
+      while (fills_done(line) == fills_start && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(store_delay);
+      push_store(line + 8, 8'hFF, random_word());
+    end
+
+    // joiners take the lowest free ids, so they replay ahead of the loads that wait longer
+    for (int round = 0; round < joins; round++) begin
+      int seen;
+      int id;
+      seen = ar_count(line);
+      waited = 0;
+      while (ar_count(line) == seen && loads_pending() && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!loads_pending()) break;
+      id = -1;
+      for (int candidate = 0; candidate < 8 && id < 0; candidate++) begin
+        bit queued;
+        queued = 0;
+        foreach (request_queue[q]) queued |= !request_queue[q].write && request_queue[q].id == candidate;
+        if (!model.load_outstanding(candidate) && !queued) id = candidate;
+      end
+      push_load(line + 32'(8 * (round % 4)), id, ERROR_ALWAYS);
+      loads++;
+    end
+
+    wait_loads();
+    reg_write_now(REG_INJECT, 32'h0);
+    fill_limit_active = 0;
+    wait_idle();
+    l2.read_latency = latency;
+
+    // Each fill's tag error is found by exactly one lookup. A load that ends on a charged event
+    // logs a repeated tag event without finding one, and whether COUNT_TAG counts that event too
+    // is left open, so the tag count and the log count are held to a range.
+    fills = ar_count(line) - fills_before;
+    reg_read_now(REG_COUNT_TAG, value);
+    if (int'(value) < fills || int'(value) > fills + loads)
+      fail($sformatf("%s: tag count %0d for %0d fills and %0d loads", what, value, fills, loads));
+    count_tag = int'(value);
+    count_repeat = loads;
+    expect_counters(what);
+    found = 0;
+    for (int i = 0; i < 8; i++) begin
+      reg_read_now(REG_LOG + 6'(i), value);
+      if (!value[31]) continue;
+      found++;
+      if (int'(value[18:16]) != KIND_TAG || int'(value[6:0]) != set || value[12] !== 1'b1 || value[9:8] !== 2'd0 ||
+          value[30] !== 1'b1)
+        fail($sformatf("%s: log entry %0d reads %h, expected a repeated tag error in set %0d way 0", what, i, value, set));
+      else if (int'(value[27:24]) < (fills < 15 ? fills : 15) || int'(value[27:24]) > fills + loads)
+        fail($sformatf("%s: log entry %0d counts %0d events for %0d fills and %0d loads", what, i, value[27:24], fills,
+                       loads));
+    end
+    if (found != 1) fail($sformatf("%s: %0d log entries, expected one", what, found));
+    $display("%s: %0d loads answered after %0d fills", what, loads, fills);
+  endtask
+
   task automatic test_parity();
     start_bench();
     data_error_once(10);
@@ -1878,6 +2017,16 @@ module l1d_tb;
     for (int buffer = 0; buffer < 4; buffer++) begin
       for (int id = 0; id < 7; id++) refetch_replay_order(buffer, id, 64 + 7 * (buffer % 2) + id);
     end
+    shared_stuck_tag("stuck tag, loads 0 then 1", 104, '{0, 1});
+    shared_stuck_tag("stuck tag, loads 1 then 0", 105, '{1, 0});
+    shared_stuck_tag("stuck tag, loads 6 then 3", 106, '{6, 3});
+    shared_stuck_tag("stuck tag, three loads", 107, '{4, 2, 6});
+    shared_stuck_tag("stuck tag, store between loads 1 and 0", 108, '{1, 0}, 0);
+    shared_stuck_tag("stuck tag, store between loads 5 and 0", 109, '{5, 0}, 0);
+    for (int delay = 0; delay < 12; delay++)
+      shared_stuck_tag($sformatf("stuck tag, store %0d cycles after the fill", delay), 110 + delay, '{0, 1}, -1, delay);
+    shared_stuck_tag("stuck tag, loads joining each refetch", 122, '{7}, -1, -1, 6);
+    shared_stuck_tag("stuck tag, two loads and joiners", 123, '{6, 7}, -1, -1, 6);
     check_memory("parity");
   endtask
 
