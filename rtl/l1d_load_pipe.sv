@@ -158,6 +158,21 @@ module l1d_load_pipe
   logic                store_fill_hit;
   logic [1:0]          store_fill;
 
+  // parity clears charged to the loads waiting on a fill
+  logic [6:0]          fill_set [FILLS];
+  logic [FILLS-1:0]    fill_in_set;
+  logic [3:0]          tag_cleared;
+  logic [3:0]          data_cleared;
+  logic [FILLS-1:0]    charged;
+  logic [FILLS-1:0]    charged_data;
+  logic [FILLS-1:0]    charge_now;
+  logic [FILLS-1:0]    charge_data_now;
+  logic [FILLS-1:0]    fill_charged;
+  logic [FILLS-1:0]    fill_charged_data;
+  logic                charged_load;
+  logic                charged_twice;
+  logic                charge_log;
+
   // event queue
   logic [11:0]         queue [QUEUE];
   logic [11:0]         shifted [QUEUE];
@@ -247,10 +262,12 @@ module l1d_load_pipe
   assign is_load = l3_valid & ~l3_write;
   assign is_store = l3_valid & l3_write;
   assign failed_replay = l3_replay && entry_state == MISS_WAIT_FILL && fill_failed[entry_fill];
-  assign parity_seen = l3_replay & entry_parity_seen;
+  assign charged_load = l3_replay && entry_state == MISS_WAIT_FILL && fill_charged[entry_fill];
+  assign charged_twice = charged_load & entry_parity_seen;
+  assign parity_seen = l3_replay & (entry_parity_seen | charged_load);
   assign data_event = hit & data_error;
   assign tag_event = ~hit & |tag_error;
-  assign repeat_event = (data_event | tag_event) & parity_seen & ~failed_replay;
+  assign repeat_event = ((data_event | tag_event) & parity_seen | charged_twice & ~hit) & ~failed_replay;
   assign good_hit = hit & ~data_error & ~failed_replay;
   assign respond = failed_replay | good_hit | repeat_event;
   assign need_line = is_load & ~respond;
@@ -338,6 +355,46 @@ module l1d_load_pipe
   assign store_alloc_hit_valid = parked_match ? hit : (store_fill_hit | hit);
   assign store_alloc_hit_way = (~parked_match & store_fill_hit) ? fill_way[store_fill] : hit_way;
 
+  // a parity clear of a way written by a fill counts as a parity event for
+  // every load that still waits to replay from that fill. the clear is
+  // matched against the fills one cycle later to keep it off the tag compare,
+  // and a replay in l3 in that cycle takes the match directly.
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FILLS; f++) begin
+      if (fill_free[f]) begin
+        fill_set[f] <= l3_address[11:5];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_cleared <= '0;
+      data_cleared <= '0;
+      fill_in_set <= '0;
+      charged <= '0;
+      charged_data <= '0;
+    end else begin
+      tag_cleared <= l3_valid ? tag_error : 4'b0000;
+      data_cleared <= is_load && data_event ? tag_hit : 4'b0000;
+      for (int f = 0; f < FILLS; f++) begin
+        fill_in_set[f] <= !fill_free[f] && fill_set[f] == l3_address[11:5];
+      end
+      charged <= fill_charged & ~fill_free;
+      charged_data <= fill_charged_data & ~fill_free;
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < FILLS; f++) begin
+      charge_now[f] = fill_in_set[f] & |((tag_cleared | data_cleared) & way_onehot(fill_way[f]));
+      charge_data_now[f] = fill_in_set[f] & |(data_cleared & way_onehot(fill_way[f]));
+    end
+  end
+
+  assign fill_charged = charged | charge_now;
+  assign fill_charged_data = charged_data | charge_data_now;
+
   // response register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,8 +420,18 @@ module l1d_load_pipe
   assign tag_log = l3_valid & |tag_error;
   assign tag_log_kind = (is_load && tag_event && repeat_event) ? KIND_REPEAT_TAG : KIND_TAG;
   assign tag_log_way = way_encode(lowest_onehot4(tag_error));
-  assign data_log = is_load & data_event;
-  assign data_log_kind = repeat_event ? KIND_REPEAT_DATA : KIND_DATA;
+  assign charge_log = is_load & charged_twice & ~hit & ~|tag_error & ~failed_replay;
+  assign data_log = is_load & data_event | charge_log;
+
+  always_comb begin
+    if (charge_log) begin
+      data_log_kind = fill_charged_data[entry_fill] ? KIND_REPEAT_DATA : KIND_REPEAT_TAG;
+    end else if (repeat_event) begin
+      data_log_kind = KIND_REPEAT_DATA;
+    end else begin
+      data_log_kind = KIND_DATA;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,7 +445,7 @@ module l1d_load_pipe
 
   always_ff @(posedge clk) begin
     tag_event_entry <= {tag_log_kind, l3_address[11:5], tag_log_way};
-    data_event_entry <= {data_log_kind, l3_address[11:5], hit_way};
+    data_event_entry <= {data_log_kind, l3_address[11:5], charge_log ? fill_way[entry_fill] : hit_way};
   end
 
   // events wait in a short queue because one lookup can log two of them and
