@@ -206,4 +206,6 @@ run of the testbench, selected with ``+test=NAME``.
        event for every other load still waiting to replay from the fill that
        wrote the way.
      - Message and pipeline models (counterexample with the rule off),
-       ``test=cases`` (the models' scenarios). In the RTL: open
+       ``test=parity`` (stuck-tag cases with two and three loads, a store and
+       loads joining each refetch; every load answers within two fills),
+       ``test=cases`` (the models' scenarios)

@@ -821,7 +821,11 @@ COUNT_TAG to COUNT_WRITE hold a 16-bit count in bits [15:0] that saturates at
 way (one count for each lookup, however many ways failed). COUNT_DATA counts
 every load lookup that found a data parity error in its hit way. The parity
 errors that end a load with ``core_rsp_error`` are counted there too, and also
-in COUNT_REPEAT. COUNT_READ counts each failed fill once. A clear and an event
+in COUNT_REPEAT. A load that is ended by a parity event charged to it from
+another lookup's clear of its fill's way counts once in COUNT_TAG or
+COUNT_DATA, by the kind of that clear, although its own lookup found no error,
+and once in COUNT_REPEAT. Its log event is a repeated event of that kind for
+its set and the fill's way. COUNT_READ counts each failed fill once. A clear and an event
 in the same cycle leave the count at 1.
 
 MBIST
