@@ -111,6 +111,16 @@ reached detailed routing, so there is no DRC count yet.
      - 
      - 704,611
      - r03_channel_fences
+   * - T8
+     - commit 978b587, 31,692 cells
+     - placed
+     - +0.991
+     - 0
+     - not judged
+     - 
+     - 
+     - 708,951
+     - r05_refetch_charge
 
 Synthesis trials, the cell count and the choice of SB_DEPTH are recorded in
 r01_trial_synthesis.

@@ -27,38 +27,36 @@ not been declared.
 
 | Targets against results | Target | Result | Run |
 |---|---|---|---|
-| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off bench, commit 92aef2b |
-| Longest load-hit latency | at most 5 cycles | 4 | sign-off bench, commit 92aef2b |
-| Testbench runs | all pass | 11 of 11 | sign-off bench, commit 92aef2b |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants, commit 92aef2b |
-| Logic cells (no buffers or ties) | about 30,000 | 30,333 | synthesis, commit 92aef2b |
-| Starting utilization | 53% | 53.07% | placement, commit 92aef2b |
-| Core aspect ratio | 1.6:1 | 2221.92 by 1387.26 um (1.60:1) | placement, commit 92aef2b |
-| Placed setup slack, slow corner, ideal clocks | no worse than -0.42 ns | +0.633 ns, no failing end | placement, commit 92aef2b |
-| Memory read paths, placed | met | +0.99 ns (data), +1.15 ns (parity), +2.26 ns (tag) | placement T7 |
+| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off bench, commit 978b587 |
+| Longest load-hit latency | at most 5 cycles | 4 | sign-off bench, commit 978b587 |
+| Testbench runs | all pass | 11 of 11 | sign-off bench, commit 978b587 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants, commit 978b587 |
+| Logic cells (no buffers or ties) | about 30,000 | 30,179 | synthesis, commit 978b587 |
+| Starting utilization | 53% | 52.97% | placement, commit 978b587 |
+| Core aspect ratio | 1.6:1 | 2224.32 by 1391.04 um (1.60:1) | placement, commit 978b587 |
+| Placed setup slack, slow corner, ideal clocks | no worse than -0.42 ns | +0.991 ns, no failing end | placement, commit 978b587 |
+| Memory read paths, placed | met | +0.99 ns (data), +1.15 ns (parity), +2.26 ns (tag) | placement, commit 978b587 |
 | Trial global route overflow | none before detailed routing | 157 tracks | trial route T7 |
 | Data channel nets against the 60% budget | at most 193 | 267 and 265 | trial route T7 |
-| Equivalence of the placed netlist with the RTL | proved | proved | commit 92aef2b |
-| Early sign-off of the placed design (constraints) | pass | pass | commit 92aef2b |
-| Scan chains, shift through every chain | 8 chains pass | 8 of 8 (7 on clk, 1 on reg_clk) | commit 92aef2b |
-| Control outputs known after reset, four-state | none unknown | none unknown (RTL and netlist) | commit 92aef2b |
+| Equivalence of the placed netlist with the RTL | proved | proved | commit 978b587 |
+| Early sign-off of the placed design (constraints) | pass | pass | commit 978b587 |
+| Scan chains, shift through every chain | 8 chains pass | 8 of 8 (918 or 919 flops on clk, 121 on reg_clk) | commit 978b587 |
+| Control outputs known after reset, four-state | none unknown | none unknown (RTL and netlist) | commit 978b587 |
 | Clock tree, routing, DRC, LVS, antennas, fill, IR drop, power | every target of the specification | not run | |
 
-The figures of commit 92aef2b come from one run of `bash .ci/run` on a clean
+The figures of commit 978b587 come from one run of `bash .ci/run` on a clean
 clone of that commit.
 
 Open items:
 
-- A load that always replays second from a fill into a way with a stuck tag
-  bit can be refetched without end (the protocol models found it, see
-  doc/design_review.rst). The specification states the rule; the RTL does not
-  implement it yet.
 - The data channels carry about 265 nets against a budget of 193 and the
-  trial global route overflows by 157 tracks, so detailed routing has not been
-  started.
+  trial global route of the placed design overflows by 157 tracks (run T7),
+  so detailed routing of a committed run has not been started.
 - The clock tree, routing, fill, the GDS and the whole sign-off run are still
   to come, with the spare cells, decap and the five supply taps per rail.
 - SB_DEPTH (16) must be checked again against the cell count at RTL freeze.
+- The locked planned size (60,000 cells) is twice the requirements' figure
+  and stands in signoff/pending.
 
 ## Using it
 
