@@ -57,7 +57,11 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export SOUTH_STRIP = 25
 export DATA_CHANNEL = 100
 export TAG_CHANNEL = 70
-export MACRO_GAP = 5
+# Back-to-back macros stand 35 um apart, so rows for spare cells stay between
+# their halos. The row cut keeps no row in a 30 um gap, where only one row
+# would fit between the 10 um halos. The parity pair stands side by side.
+export MACRO_GAP = 35
+export PAIR_GAP = 5
 export MACRO_HALO = 10
 # The macro placer soft-blocks the halo of fixed macros and so would empty
 # the channels; the row cut keeps MACRO_HALO instead.
@@ -75,3 +79,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# clock tree, routing and finishing
+include $(FLOW_SCRIPTS)/route.mk

@@ -11,7 +11,13 @@ FLOW_PICTURE := $(FLOW_WORK)/layout_placed.png
 SYNTH_NETLIST ?= build/synth/vologda_l1d.v
 FLOW_SDC_FILE ?= $(FLOW_ROOT)/constraints/vologda_l1d.sdc
 PICTURE_EXE ?= openroad
-FLOW_SOURCES := $(wildcard $(FLOW_DIR)/*.tcl) $(FLOW_DIR)/config.mk $(FLOW_DIR)/pin_order.txt
+FLOW_RESULTS := $(FLOW_WORK)/results/$(FLOW_STAGE)
+FINAL_DEF := $(FLOW_WORK)/vologda_l1d_final.def
+FINAL_GDS := $(FLOW_WORK)/vologda_l1d_final.gds
+ROUTED_PICTURE := $(FLOW_WORK)/layout_routed.png
+KLAYOUT_EXE ?= klayout
+PLACE_HOOKS := outline tracks route_layers scan_swap pins macros rows pin_cells pdn scan_stitch place_repair checks
+FLOW_SOURCES := $(foreach hook,$(PLACE_HOOKS),$(FLOW_DIR)/$(hook).tcl) $(FLOW_DIR)/config.mk $(FLOW_DIR)/pin_order.txt
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -20,11 +26,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   SDC_FILE=$(abspath $(FLOW_SDC_FILE))
 
-.PHONY: flow-place flow-route flow-picture floorplan-check floorplan-cases flow-ci flow-clean
+.PHONY: flow-place flow-trial-route flow-picture floorplan-check floorplan-cases flow-ci flow-clean
+.PHONY: flow-cts flow-grt flow-route flow-final flow-routed-picture
+.PHONY: layout-check layout-cases clock-slew clock-slew-cases
 
-# The stages do not follow the hook scripts, so every build starts again from
-# the netlist. The checks after placement fail on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or an open supply.
+# The stages through placement do not follow the hook scripts, so every build
+# starts again from the netlist. The checks after placement fail on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an open supply.
 $(FLOW_DEF) $(FLOW_NETLIST) &: $(SYNTH_NETLIST) $(FLOW_SDC_FILE) $(FLOW_SOURCES)
 	rm -f $(FLOW_DEF) $(FLOW_NETLIST)
 	$(ORFS) clean_synth clean_floorplan clean_place
@@ -47,7 +56,7 @@ flow-ci: floorplan-check floorplan-cases
 $(FLOW_CHANNELS): $(FLOW_DEF)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trial_route.tcl RUN_LOG_NAME_STEM=5_0_trial_route
 
-flow-route: $(FLOW_CHANNELS)
+flow-trial-route: $(FLOW_CHANNELS)
 
 $(FLOW_PICTURE): $(FLOW_DEF) $(FLOW_ROOT)/scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_DEF) FLOW_PICTURE=$(FLOW_PICTURE) \
@@ -55,6 +64,72 @@ $(FLOW_PICTURE): $(FLOW_DEF) $(FLOW_ROOT)/scripts/layout_picture.tcl
 
 flow-picture: $(FLOW_PICTURE)
 
+# Each stage after placement goes on from the database of the stage before
+# it. A change to a hook redoes its stage and the ones after it, and a change
+# to route.mk starts again from the clock tree.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_DEF) $(FLOW_DIR)/route.mk $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/tree_repair.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/route_adjust.tcl $(FLOW_DIR)/route_final.tcl
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/decap.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Fill goes into the GDS alone, in the top cell, so the database keeps only
+# the routed design.
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/fill.py
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	$(KLAYOUT_EXE) -b -r $(FLOW_DIR)/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FINAL_GDS) \
+	  -rd report=$(FLOW_REPORTS)/fill.txt
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) $(FLOW_ROOT)/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(ROUTED_PICTURE) FLOW_PICTURE_ROUTED=1 \
+	  $(PICTURE_EXE) -no_init -exit $(FLOW_ROOT)/scripts/layout_picture.tcl
+
+flow-routed-picture: $(ROUTED_PICTURE)
+
+# the project's own checks of the final layout
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
+  $(PICTURE_EXE) -no_init -exit $(FLOW_ROOT)/scripts/clock_slew.tcl
+
+layout-check: $(FINAL_DEF) $(FINAL_GDS)
+	python3 $(FLOW_ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+	  --outline $(FLOW_REPORTS)/outline.txt
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_DIR)/config.mk \
+	  --pin-order $(FLOW_DIR)/pin_order.txt --only pins
+
+layout-cases:
+	python3 $(FLOW_ROOT)/scripts/check_layout.py --cases $(FLOW_ROOT)/tests/cases/layout
+
+clock-slew: $(FINAL_DEF)
+	set -o pipefail; for mode in func shift mbist; do \
+	  for corner in slow typ fast; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC_DIR=$(FLOW_ROOT)/constraints $(CLOCK_SLEW) \
+	      | grep "^clock slew" || exit 1; \
+	  done; \
+	done
+
+# The case adds a clock-path limit that the tree cannot meet, so the script
+# must fail on it and name the pins over the limit.
+clock-slew-cases: $(FINAL_DEF)
+	CLOCK_MODE=func CLOCK_CORNER=typ CLOCK_SDC_DIR=$(FLOW_ROOT)/tests/cases/clock_slew $(CLOCK_SLEW) \
+	  > $(FLOW_REPORTS)/clock_slew_case.txt; status=$$?; \
+	grep "^clock slew" $(FLOW_REPORTS)/clock_slew_case.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "[1-9][0-9]* over$$" $(FLOW_REPORTS)/clock_slew_case.txt; then \
+	  echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "1 passed, 0 failed"
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
-	rm -f $(FLOW_DEF) $(FLOW_NETLIST) $(FLOW_PICTURE)
+	rm -f $(FLOW_DEF) $(FLOW_NETLIST) $(FLOW_PICTURE) $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PICTURE)

@@ -49,7 +49,7 @@ proc place_column {side x y data_low data_high tag_low tag_high parity_pair} {
   set y [expr {$top + $::env(MACRO_GAP)}]
   set parity [lmap wrapper $parity_pair {find_macro $wrapper}]
   set parity_width [lindex [size_um [lindex $parity 0]] 0]
-  set pair_width [expr {2 * $parity_width + $::env(MACRO_GAP)}]
+  set pair_width [expr {2 * $parity_width + $::env(PAIR_GAP)}]
   if {$side eq "west"} {
     set px [expr {$x + $width - $pair_width}]
   } else {
@@ -57,7 +57,7 @@ proc place_column {side x y data_low data_high tag_low tag_high parity_pair} {
   }
   foreach inst $parity {
     put_macro $inst $px $y MX
-    set px [expr {$px + $parity_width + $::env(MACRO_GAP)}]
+    set px [expr {$px + $parity_width + $::env(PAIR_GAP)}]
   }
 }
 

@@ -8,10 +8,16 @@ foreach size {512x64 512x16 64x64} {
 read_def $::env(FLOW_DEF)
 
 # Cells and macro outlines only: the grid, the rails and the macro pins would
-# fill the picture and swell the file past a few hundred kilobytes.
-save_image -width 700 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Layers/* false} \
-  -display_option {Blockages/Placement false} \
-  $::env(FLOW_PICTURE)
+# fill the picture and swell the file past a few hundred kilobytes. A routed
+# layout shows its Metal5 wires as well, without fill and decap cells.
+set options {
+  -display_option {Nets/Power false}
+  -display_option {Nets/Ground false}
+  -display_option {Layers/* false}
+  -display_option {Blockages/Placement false}
+}
+if {[info exists ::env(FLOW_PICTURE_ROUTED)]} {
+  lappend options -display_option {Layers/Metal5 true} \
+    -display_option {{Instances/Physical/Fill cell} false}
+}
+save_image -width 700 {*}$options $::env(FLOW_PICTURE)
