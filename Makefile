@@ -24,6 +24,7 @@ help:
 	@echo "make early      early sign-off of the placed design"
 	@echo "make scan-shift scan shift through every chain of the layout netlist"
 	@echo "make xcheck     four-state check of the control outputs after reset"
+	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
 
 # function checks on the RTL and the testbench
@@ -37,7 +38,18 @@ place: flow-ci
 early: place
 	$(SIGNOFF_RUN) --early $(FLOW_DEF) --out $(SIGNOFF_OUT)/early
 
+# whole sign-off from a clean checkout: layout to the filled GDS, the
+# project's own checks on it, then every check of the sign-off command
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+signoff: flow-final flow-routed-picture
+	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases
+	$(MAKE) scan-shift scan-shift-cases LAYOUT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck xcheck-cases
+	python3 scripts/power_taps.py --def $(FINAL_DEF) --out signoff/power_sources.toml
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vologda_l1d
+
 # the landing checks
 test: function place equivalence early scan-shift xcheck
 
-.PHONY: help function place early test
+.PHONY: help function place early signoff test

@@ -1,4 +1,4 @@
-include = "signoff/vologda_l1d.limits.toml"
+include = ["signoff/vologda_l1d.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
