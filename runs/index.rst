@@ -5,8 +5,8 @@ One row for each layout run that decided something. Slack is setup slack at
 the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns uncertainty. Before
 the clock tree, clocks are ideal and hold is not judged. Area is the
 standard-cell area of the placed design, scan flops and repair buffers
-included. Overflow is the trial global route's, in tracks. No run has
-reached detailed routing, so there is no DRC count yet.
+included. Overflow is the global route's, in tracks, and DRC is the
+router's count after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,56 @@ reached detailed routing, so there is no DRC count yet.
      - 
      - 708,951
      - r05_refetch_charge
+   * - R1
+     - RTL of 1d4d46b, macro gap 30 um
+     - filled GDS
+     - +0.492
+     - 0
+     - +0.057
+     - 16
+     - 0
+     - 764,635
+     - r06_first_full_pass
+   * - R2
+     - same
+     - filled GDS
+     - +0.598
+     - 0
+     - +0.044
+     - 39
+     - 0
+     - 763,144
+     - r06_first_full_pass
+   * - R5
+     - same, macro gap 35 um
+     - filled GDS
+     - +0.422
+     - 0
+     - -0.028
+     - 24
+     - 0
+     - 763,133
+     - r06_first_full_pass
+   * - R6
+     - same, hold margin at memory clocks
+     - filled GDS
+     - +0.562
+     - 0
+     - +0.086
+     - 24
+     - 0
+     - 766,669
+     - r06_first_full_pass
+   * - R7
+     - same, router adjustments
+     - filled GDS
+     - +0.485
+     - 0
+     - +0.071
+     - 1
+     - 0
+     - 766,869
+     - r06_first_full_pass
 
 Synthesis trials, the cell count and the choice of SB_DEPTH are recorded in
 r01_trial_synthesis.

@@ -10,53 +10,66 @@ buffers and an AXI4 master toward L2. The block is one flat level,
 `vologda_l1d`, in IHP SG13G2 at 120 MHz: about 31,700 cells and twelve SRAM
 macros.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_routed.png)
 
-The placed design (run T7 of [runs/](runs/index.rst)): two macro columns
-against the south edge with the data and tag channels between their pin
-edges, the logic in the north band and the spine, and 441 pins on the north
-edge.
+The routed design (run R6 of [runs/](runs/index.rst), Metal5 and TopMetal1
+grid hidden): two macro columns against the south edge with the data and tag
+channels between their pin edges, the logic in the north band and the spine,
+and 441 pins on the north edge.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through placement are in. The layout has not yet been taken past
-placement in a committed run, so the sign-off command has judged the function
-checks and the constraints, and nothing of the routed layout. RTL freeze has
-not been declared.
+and the flow to a filled GDS are in, and one whole sign-off run (run R6) was
+made on the filled GDS. RTL freeze has not been declared. The landing checks
+of commit eafd46d passed.
 
 | Targets against results | Target | Result | Run |
 |---|---|---|---|
-| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off bench, commit 978b587 |
-| Longest load-hit latency | at most 5 cycles | 4 | sign-off bench, commit 978b587 |
-| Testbench runs | all pass | 11 of 11 | sign-off bench, commit 978b587 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants, commit 978b587 |
+| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off R6 |
+| Longest load-hit latency | at most 5 cycles | 4 | sign-off R6 |
+| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | 11 of 11, gate simulation pass | sign-off R6 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off R6 |
+| Line and branch coverage | 90% | pass | sign-off R6 |
 | Logic cells (no buffers or ties) | about 30,000 | 30,179 | synthesis, commit 978b587 |
-| Starting utilization | 53% | 52.97% | placement, commit 978b587 |
-| Core aspect ratio | 1.6:1 | 2224.32 by 1391.04 um (1.60:1) | placement, commit 978b587 |
-| Placed setup slack, slow corner, ideal clocks | no worse than -0.42 ns | +0.991 ns, no failing end | placement, commit 978b587 |
-| Memory read paths, placed | met | +0.99 ns (data), +1.15 ns (parity), +2.26 ns (tag) | placement, commit 978b587 |
-| Trial global route overflow | none before detailed routing | 157 tracks | trial route T7 |
-| Data channel nets against the 60% budget | at most 193 | 267 and 265 | trial route T7 |
-| Equivalence of the placed netlist with the RTL | proved | proved | commit 978b587 |
-| Early sign-off of the placed design (constraints) | pass | pass | commit 978b587 |
-| Scan chains, shift through every chain | 8 chains pass | 8 of 8 (918 or 919 flops on clk, 121 on reg_clk) | commit 978b587 |
-| Control outputs known after reset, four-state | none unknown | none unknown (RTL and netlist) | commit 978b587 |
-| Clock tree, routing, DRC, LVS, antennas, fill, IR drop, power | every target of the specification | not run | |
+| Starting and final utilization | 53% | 52.97%, 56.57% | R6 |
+| Core aspect ratio | 1.6:1 | 1.60:1 | R6 |
+| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | pass, worst setup +0.56 ns, worst hold +0.09 ns | sign-off R6 |
+| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R6 |
+| Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R6 |
+| Clock-domain crossings | listed schemes | pass | sign-off R6 |
+| Routing, opens and shorts, antennas | none | pass | sign-off R6 |
+| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.63% (VDD) | sign-off R6 |
+| LVS of the filled GDS | clean | pass | sign-off R6 |
+| DRC of the filled GDS | clean | main, well, latch-up and density tables clean but TM2.c (no TopMetal2 drawn); extra rules unfinished | sign-off R6 |
+| Decap share of empty row sites | at least 50% | 60.0% | R7, own check |
+| Spare-cell groups | 2% of cell area, 150 um | 2.55%, 146.3 um | R7, own check |
+| Scan shift through every chain | 8 chains | 8 of 8 on the placed netlist | commit eafd46d |
+| Control outputs known after reset, four-state | none unknown | none unknown (RTL and netlist) | commit eafd46d |
 
-The figures of commit 978b587 come from one run of `bash .ci/run` on a clean
-clone of that commit.
+R6 is the layout of the netlist of the RTL at commit 1d4d46b (the RTL of the
+landed commits), taken through the flow as it stood before its last router
+setting (R7, committed in 6f1e88c). The sign-off run read R6's final DEF and
+GDS.
 
 Open items:
 
-- The data channels carry about 265 nets against a budget of 193 and the
-  trial global route of the placed design overflows by 157 tracks (run T7),
-  so detailed routing of a committed run has not been started.
-- The clock tree, routing, fill, the GDS and the whole sign-off run are still
-  to come, with the spare cells, decap and the five supply taps per rail.
-- SB_DEPTH (16) must be checked again against the cell count at RTL freeze.
+- DRC: TopMetal2 density (TM2.c) cannot be met by a block that draws no
+  TopMetal2, because the chip's TopMetal2 crosses the block. It stands in
+  signoff/pending.
+- The data channels carry about 265 nets against the plan's budget of 193.
+  Detailed routing closes with no violation, and the global route of R7 ends
+  with one track of overflow.
+- The scan chains end on data registers without reset, so scan_out is unknown
+  for up to 82 cycles after reset in the functional mode (the interface leaves
+  it undefined there).
+- SB_DEPTH (16) must be checked again against the cell count at RTL freeze,
+  and RTL freeze is still to be declared.
 - The locked planned size (60,000 cells) is twice the requirements' figure
   and stands in signoff/pending.
+- Not yet built: the hand-off views (LEF, Liberty, SPEF and SDC), the BIST
+  simulation on the final netlist, the runs/signoff.csv record, and the
+  scan shift and four-state checks on the routed netlist.
 
 ## Using it
 
