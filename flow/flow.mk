@@ -51,7 +51,7 @@ floorplan-cases:
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --cases $(FLOW_ROOT)/tests/cases/floorplan \
 	  --config $(FLOW_DIR)/config.mk --pin-order $(FLOW_DIR)/pin_order.txt
 
-flow-ci: floorplan-check floorplan-cases
+flow-ci: floorplan-check floorplan-cases layout-cases
 
 $(FLOW_CHANNELS): $(FLOW_DEF)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trial_route.tcl RUN_LOG_NAME_STEM=5_0_trial_route
