@@ -189,11 +189,11 @@ run of the testbench, selected with ``+test=NAME``.
        groups within 150 um of every point would need a column pitch under
        95 um.
      - medium
-     - Back-to-back macros are 30 um apart, which leaves two rows for spare
-       cells between the 10 um halos. A grid of 12 by 10 groups then reaches
-       every point within 142.8 um.
-     - Spare-cell distance script on the placed design. The spare cells are
-       not placed yet, so this row is open.
+     - Back-to-back macros are 35 um apart, which leaves one row for spare
+       cells between the 10 um halos. 130 groups on 13 columns then reach
+       every point within 146.3 um (run R7).
+     - Spare-cell distance in the layout check (``make layout-check``) on the
+       routed layout
    * - 18
      - Loads A and B wait on one fill into a way with a stuck tag bit.
        Whichever replays first clears the way, so the other misses without a

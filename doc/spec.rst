@@ -775,10 +775,11 @@ nets out of each data channel and 129 and 146 out of the tag channels, so the
 data channels need the full two-way select of data and parity before the
 spine to meet their budget.
 
-The 30 um gaps between back-to-back macros hold two rows for spare cells
-between the halos. They are needed because without them a point inside the
-parity or tag macros lies about 140 um from the nearest row in the vertical
-direction alone, which leaves no room for the 150 um spare-cell distance.
+The 35 um gaps between back-to-back macros hold one row for spare cells
+between the 10 um halos (with 30 um the row cut leaves none). They are needed
+because without them a point inside the parity or tag macros lies about
+140 um from the nearest row in the vertical direction alone, which leaves no
+room for the 150 um spare-cell distance.
 
 The south strip holds spare cells and decap. The data channel holds the
 capture registers, the byte parity trees and the two-way partial select of
@@ -826,17 +827,15 @@ order is written in ``flow/pin_order.txt`` and the pin script follows it.
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
 
-Spare-cell groups stand on a grid of 12 columns (the core width over 12,
-185.16 um, the first at half a pitch) and ten rows: the south strip (y 7), the
-data channel (y 228.5 and 304.7), the lower gap (y 523), the tag channel
-(y 614.4 and 660.4), the upper gap (y 751.8) and the north band (y 970.3,
-1178 and 1380). That gives 120 groups, and the farthest point of the core
-lies 144.1 um from one, inside the 150 um limit. A group is one
+Spare-cell groups stand on a grid of 13 columns across the core and rows in
+the south strip, both channels, both macro gaps and the north band, 130
+groups in all. Groups in a channel join the channel's fence and hold no flop,
+because clock buffers are kept out of fences. In the routed layout (run R7)
+the groups hold 2.55% of the cell area and the farthest point of the core
+lies 146.3 um from one, inside the 150 um limit. A group is one
 sg13g2_dfrbpq_1, one sg13g2_mux2_1, one sg13g2_a21oi_1, one sg13g2_buf_2, two
-sg13g2_nand2_1, two sg13g2_nor2_1 and two sg13g2_inv_1 (125.2 um2), so the
-groups hold 15,024 um2. That is 2.30% of the trial netlist's cell area and
-covers 2% up to 751,000 um2 of cells, which leaves room for the buffers of
-timing repair. A larger design gets more cells in each group.
+sg13g2_nand2_1, two sg13g2_nor2_1 and two sg13g2_inv_1 (125.2 um2), before the
+spare margin of 1.25 that the flow applies to reach 2% after timing repair.
 
 Decap cells fill at least half of the empty row sites, before detailed
 routing, and filler cells the rest. Metal and active fill follow the kit's

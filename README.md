@@ -41,7 +41,7 @@ of commit eafd46d passed.
 | Routing, opens and shorts, antennas | none | pass | sign-off R6 |
 | Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.63% (VDD) | sign-off R6 |
 | LVS of the filled GDS | clean | pass | sign-off R6 |
-| DRC of the filled GDS | clean | main, well, latch-up and density tables clean but TM2.c (no TopMetal2 drawn); extra rules unfinished | sign-off R6 |
+| DRC of the filled GDS | clean | only TM2.c (no TopMetal2 drawn): R6 main, well, latch-up and density tables; R7 whole deck with extra rules | sign-off R6, R7 |
 | Decap share of empty row sites | at least 50% | 60.0% | R7, own check |
 | Spare-cell groups | 2% of cell area, 150 um | 2.55%, 146.3 um | R7, own check |
 | Scan shift through every chain | 8 chains | 8 of 8 on the placed netlist | commit eafd46d |
