@@ -51,6 +51,23 @@ proc free_output {net} {
   }
 }
 
+# a flop whose reset pin is tied high has no reset
+proc ends_chain {flop} {
+  if {[string match $::env(SCAN_SYNC_FIRST_STAGE) [$flop getName]]} {
+    return 0
+  }
+  set reset [[$flop findITerm RESET_B] getNet]
+  if {$reset eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$reset getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc put_near {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -72,10 +89,12 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
     set order [lmap item $order {lindex $item 0}]
 
-    # a synchronizer's first stage never drives the scan output
-    set last [lindex [lsearch -all -exact [lmap flop $order {string match $::env(SCAN_SYNC_FIRST_STAGE) [$flop getName]}] 0] end]
+    # The scan output comes from the last flop with a reset that is not a
+    # synchronizer's first stage, so it is known as soon as reset acts and
+    # never carries a metastable value.
+    set last [lindex [lsearch -all -exact [lmap flop $order {ends_chain $flop}] 1] end]
     if {$last eq ""} {
-      error "scan: chain $chain holds only synchronizer first stages"
+      error "scan: chain $chain has no reset flop to end on"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 

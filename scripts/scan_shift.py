@@ -31,7 +31,8 @@ def bit_name(tokens, position):
 
 
 def read_netlist(path, top):
-    text = re.sub(r"//.*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    text = re.sub(r"//.*", "", text)
     tokens = TOKEN.findall(text)
     start = None
     for index in range(len(tokens) - 1):
