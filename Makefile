@@ -24,12 +24,13 @@ help:
 	@echo "make early      early sign-off of the placed design"
 	@echo "make scan-shift scan shift through every chain of the layout netlist"
 	@echo "make xcheck     four-state check of the control outputs after reset"
+	@echo "make bist       memory BIST run of the testbench on the routed netlist"
 	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
 
-# function checks on the RTL and the testbench
+# function checks on the RTL and the testbench, with coverage from RTL freeze on
 function:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # flow through placement, with the floorplan and scan checks
 place: flow-ci
@@ -44,12 +45,16 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
 signoff: flow-final flow-routed-picture
 	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases
-	$(MAKE) scan-shift scan-shift-cases LAYOUT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck xcheck-cases
+	$(MAKE) bist bist-cases bist-synth BIST_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/power_taps.py --def $(FINAL_DEF) --out signoff/power_sources.toml
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vologda_l1d
 
 # the landing checks
-test: function place equivalence early scan-shift xcheck
+test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout
 
-.PHONY: help function place early signoff test
+bist-placed: place
+	$(MAKE) bist BIST_NETLIST=$(FLOW_NETLIST)
+
+.PHONY: help function place early signoff test bist-placed

@@ -72,4 +72,39 @@ xcheck-cases:
 	done; \
 	if [ $$blind = 0 ]; then echo "X CHECK CASES PASS"; else echo "X CHECK CASES FAIL"; exit 1; fi
 
-.PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases
+# memory BIST run of the testbench on the routed and the synthesized netlist
+BIST_DIR := build/bist
+BIST_NETLIST ?= build/flow/results/ihp-sg13g2/vologda_l1d/base/6_final.v
+BIST_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+BIST_SECONDS ?= 900
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bist_run = python3 scripts/bist_run.py --netlist $(1) --log $(2) --seconds $(BIST_SECONDS) \
+  --simulate "$(call simulate_netlist,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(1) $(BENCH_FILES),+test=mbist)"
+
+bist:
+	@$(call bist_run,$(BIST_NETLIST),$(BIST_DIR)/final.log)
+
+bist-synth: $(BIST_SYNTH_NETLIST)
+	@$(call bist_run,$(BIST_SYNTH_NETLIST),$(BIST_DIR)/synth.log)
+
+# every damaged netlist must make the bench report a fault, not merely stop the simulator
+bist-cases:
+	mkdir -p $(BIST_DIR)/cases
+	@blind=0; \
+	for recipe in tests/cases/bist/*.sed; do \
+	  name=$$(basename $$recipe .sed); \
+	  copy=$(BIST_DIR)/cases/$$name.v; \
+	  sed -f $$recipe $(BIST_NETLIST) > $$copy || exit 1; \
+	  if cmp -s $$copy $(BIST_NETLIST); then echo "$$name: the recipe changes nothing"; blind=1; continue; fi; \
+	  out=$(BIST_DIR)/cases/$$name.out; \
+	  $(call bist_run,$$copy,$(BIST_DIR)/cases/$$name.log) > $$out; \
+	  reason=$$(grep -m1 '^bist: fail: ' $$out | cut -c13-); \
+	  case "$$reason" in \
+	    "the bench found"*) echo "$$name: failed as expected: $$reason";; \
+	    "") if grep -q '^BIST PASS$$' $$out; then echo "$$name: passed"; else echo "$$name: no verdict in $$out"; fi; blind=1;; \
+	    *) echo "$$name: failed without the bench noticing: $$reason"; blind=1;; \
+	  esac; \
+	done; \
+	if [ $$blind = 0 ]; then echo "BIST CASES PASS"; else echo "BIST CASES FAIL"; exit 1; fi
+
+.PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases bist bist-synth bist-cases
