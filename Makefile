@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 -include model/model.mk
 
@@ -25,6 +26,7 @@ help:
 	@echo "make scan-shift scan shift through every chain of the layout netlist"
 	@echo "make xcheck     four-state check of the control outputs after reset"
 	@echo "make bist       memory BIST run of the testbench on the routed netlist"
+	@echo "make handoff    hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check"
 	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
 
@@ -43,7 +45,7 @@ early: place
 # project's own checks on it, then every check of the sign-off command
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
-signoff: flow-final flow-routed-picture
+signoff: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases
 	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck xcheck-cases

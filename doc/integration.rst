@@ -137,35 +137,134 @@ above the taps adds to it and must be budgeted at the chip level.
 Hand-off views
 --------------
 
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final, filled layout and then checks them. Each view is rebuilt when the
+content of the layout database, the GDS, the parasitics, the constraints or
+the view script changes, and not when only their dates do.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 36 64
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The merged and filled layout, with the macros' own GDS included.
-   * - LEF
-     - The abstract: outline, pins, and obstructions on every layer it
-       uses.
-   * - Liberty
-     - The timing model at the slow, typical and fast corners.
-   * - Netlist
-     - The final Verilog netlist, with scan chains stitched.
-   * - SPEF
-     - Extracted parasitics for each corner.
-   * - SDC
-     - The block constraints for the func, shift and mbist modes.
+   * - ``vologda_l1d.gds``
+     - The merged and filled layout, with the macros' GDS included. Its
+       one top cell, ``vologda_l1d``, has the outline of the LEF.
+   * - ``vologda_l1d.lef``
+     - The abstract (``CLASS BLOCK``): the outline, the 441 north pins on
+       Metal4 and the 96 west pins on Metal3, ``VDD`` and ``VSS`` as the
+       TopMetal1 straps, and an obstruction over the whole outline on each
+       layer from Metal1 to TopMetal1. The connected signal pins carry their
+       antenna areas.
+   * - ``vologda_l1d.v``
+     - The final netlist, with the scan chains stitched and without supply
+       connections. Fill, decap and antenna diode cells are left out.
+   * - ``vologda_l1d_slow_1p08V_125C.lib``,
+       ``vologda_l1d_typ_1p20V_25C.lib``,
+       ``vologda_l1d_fast_1p32V_m40C.lib``
+     - The timing model of the func mode at each corner.
+   * - ``vologda_l1d.spef``
+     - The parasitics of the routed layout, as extracted by the layout flow
+       with the platform's extraction rules.
+   * - ``vologda_l1d_func.sdc``, ``vologda_l1d_shift.sdc``,
+       ``vologda_l1d_mbist.sdc``
+     - The block constraints of each mode as timed on the final layout.
 
-Every view comes from the routed and filled layout and is built by the
-Makefile from a clean checkout and the installed tools. The flow so far
-reaches placement, so none of these views exists yet.
+The netlist, the SPEF and the models come from one routed database, so net
+and instance names agree between them. The chip reaches the supply pins from
+TopMetal2, which the abstract leaves free, at the taps given under Power.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a separate session with only that corner's
+Liberty loaded, which is the standard cells and the three SRAM macros. With
+several corners loaded, the fast model takes figures of the slow corner, and
+a slow clock-to-output in the fast model would hide hold misses at the chip
+level. The SRAMs have no view at -40 C, so the fast model pairs the cells'
+1.32 V, -40 C view with the SRAMs' 1.32 V, -55 C view, as the layout flow
+does, and is named after the cells' corner.
+
+The models are written from the func constraints with propagated clocks and
+the extracted parasitics. The ``set_driving_cell`` lines are taken out of
+the constraints first, because the model would count the driver into each
+input arc and the chip's driver would then be counted twice. The 5 %
+derates of the constraints are included in the arcs.
+
+Each model gives a setup and a hold arc at each clocked input, a late and an
+early clock-to-output arc at each clocked output (the early arc is the
+group with an ``sdf_cond``), the clock insertion delay of ``clk`` and
+``reg_clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
+minimum period and pulse width of both clocks. The chip's tree balances
+``clk`` at the block pin by the insertion delay of the model at each corner.
+The reset inputs have a setup arc from their bound and no hold arc. The
+constant AXI outputs, the three test mode pins under case analysis and the
+unread ``core_req_addr[2:0]`` have no arcs. Exceptions that end at a clock,
+which are the crossing bounds between ``clk`` and ``reg_clk``, are not carried
+into the models, and no port path crosses between the clocks.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF is the one nominal extraction of the final layout that the models
+were written from. The platform has a single set of extraction rules, so no
+corner SPEF is written, and a chip-level timing run that needs corner
+parasitics scales or extracts them itself.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode file is the mode's constraints (``constraints/func.sdc``,
+``shift.sdc`` and ``mbist.sdc``) read on the final layout with the clock tree
+built, and written back by the timer. The written file stands alone. It
+needs neither the mode variable nor the helper that the project's
+constraints source. Clocks are propagated, and each port delay refers to the
+register nearest the mean clock arrival at all three corners
+(``-reference_pin``), so that the block's netlist and SPEF time in each mode
+as they did at sign-off. The drivers name no library, so they bind to the
+corner that is loaded. Written files carry no comments, and the reasons for
+the exceptions stand in ``constraints/vologda_l1d.sdc``.
+
+Checks
+~~~~~~
+
+``scripts/check_handoff.py`` ends ``make handoff``. It fails when a view is
+missing or empty, when the GDS top cell or outline differs from the LEF, when
+the LEF's signal pins differ from the netlist's ports or the supply pins are
+not on TopMetal1, when a model lacks a port or is labeled with another
+corner's conditions, or when a clock-to-output, insertion delay or minimum
+period arc is not smaller at the fast corner than at the typical one and at
+the typical corner than at the slow one. The last rule catches a model
+written with several corners loaded. ``make handoff-cases`` applies each
+recipe in ``tests/cases/handoff/`` to a copy of the built views and fails
+unless the check reports the fault that the recipe names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Fault
+   * - ``lef_pin_missing``
+     - The LEF lacks the pin ``core_req_be[3]``.
+   * - ``liberty_port_missing``
+     - The typical model lacks ``m_axi_rready``.
+   * - ``fast_from_slow``
+     - The fast model holds the slow corner's arcs under the fast name and
+       conditions.
+   * - ``fast_period_from_slow``
+     - The fast model holds the slow corner's minimum period of ``clk``,
+       which is what a model written with all three corners loaded shows.
+
 The SRAM views (LEF, GDS, Liberty and simulation models) are the kit's own,
 from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``, and are not part of the
 hand-off. A chip simulation of the netlist needs the kit's SRAM models with
 ``FUNCTIONAL`` defined and the cell models of the standard-cell library.
 
-The MBIST simulation on the final netlist is delivered with the views.
+``make bist`` runs the memory BIST test of the testbench on the final netlist
+with the kit's cell and SRAM models, and passes only on the testbench's own
+pass line. ``make signoff`` runs it with the views.
 
 Software
 --------
