@@ -387,8 +387,9 @@ Test
      - out
      - 8
      - see text
-     - Scan chain outputs. Their value is not defined in the functional and
-       MBIST modes.
+     - Scan chain outputs. In the functional and MBIST modes each one
+       follows a register of the block and is known from reset on, but its
+       value is not defined.
    * - ``mbist_done``
      - out
      - 1

@@ -966,8 +966,10 @@ Every flop becomes a scan flop after the floorplan, and eight chains are
 stitched by location after global placement: chains 0 to 6 on ``clk``
 (``scan_in[6:0]`` to ``scan_out[6:0]``) and chain 7 on ``reg_clk``. No chain
 mixes clocks, so no lockup latch is needed. The chains of one clock are
-balanced to within one flop. No chain ends on a synchronizer's first stage.
-``scan_en`` gets its own buffer tree. In the RTL ``scan_out`` is driven 0, and
+balanced to within one flop. Each chain ends on a flop with a reset that is
+not a synchronizer's first stage, so ``scan_out`` is known from the first
+cycle of reset on and never carries a metastable value. ``scan_en`` gets its
+own buffer tree. In the RTL ``scan_out`` is driven 0, and
 the chains exist only in the layout.
 
 Memory BIST
