@@ -772,8 +772,11 @@ capture registers and the tie cells of constant macro pins are fixed in the
 rows beside their pins. Rows keep a 10 um halo from every macro so that the
 pin edges stay free for the router. The trial placement carries about 266
 nets out of each data channel and 129 and 146 out of the tag channels, so the
-data channels need the full two-way select of data and parity before the
-spine to meet their budget.
+data channels exceed their budget. A full two-way select of data and parity
+inside the channel would bring them within it. It was left out at RTL freeze
+because every routed layout closed detailed routing with no violation, and
+the global route leaves at most one track over the adjusted capacity at a
+channel's mouth.
 
 The 35 um gaps between back-to-back macros hold one row for spare cells
 between the 10 um halos (with 30 um the row cut leaves none). They are needed
