@@ -171,6 +171,50 @@ router's count after detailed routing.
      - 0
      - 766,869
      - r06_first_full_pass
+   * - R8
+     - same, chains end on reset flops
+     - filled GDS, whole sign-off
+     - +0.081
+     - 0
+     - +0.066
+     - 3
+     - 0
+     - 766,058
+     - r07_rtl_freeze
+   * - R8a
+     - same, router Metal2 0.25, Metal3 0.35
+     - filled GDS
+     - not judged
+     - 
+     - not judged
+     - 2
+     - 0
+     - 
+     - r07_rtl_freeze
+   * - R8b
+     - same, router Metal2 0.2, Metal3 0.3
+     - filled GDS
+     - not judged
+     - 
+     - not judged
+     - 2
+     - 0
+     - 
+     - r07_rtl_freeze
+   * - R8c
+     - R8, 150 rounds in the full route
+     - filled GDS
+     - not judged
+     - 
+     - not judged
+     - 3
+     - 0
+     - 
+     - r07_rtl_freeze
+
+runs/signoff.csv holds the main figures of the whole sign-off run of R8. It
+is written by ``signoff run signoff/vologda_l1d.toml --record`` and must not
+be edited. Each later whole run compares its figures with it.
 
 Synthesis trials, the cell count and the choice of SB_DEPTH are recorded in
 r01_trial_synthesis.
