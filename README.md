@@ -12,64 +12,68 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The routed design (run R6 of [runs/](runs/index.rst), Metal5 and TopMetal1
-grid hidden): two macro columns against the south edge with the data and tag
+The routed design (run R8 of [runs/](runs/index.rst), Metal5 wires shown,
+TopMetal1 grid hidden): two macro columns against the south edge with the data and tag
 channels between their pin edges, the logic in the north band and the spine,
 and 441 pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow to a filled GDS are in, and one whole sign-off run (run R6) was
-made on the filled GDS. RTL freeze has not been declared. The landing checks
-of commit eafd46d passed.
+The design is **not signed off**. The whole sign-off run on the filled GDS of
+run R8 passed every check but drc, whose only finding is TopMetal2 density
+(TM2.c), a rule that a block drawing no TopMetal2 cannot meet. The figures
+below come from that run, made with the flow and RTL of commit b25cfd1 (the
+layout files are unchanged since), and recorded in runs/signoff.csv. The
+landing checks of commit 8d58a1e passed.
+
+RTL freeze is declared on the RTL of commit 1d4d46b, which rtl/ has kept
+since. Later RTL changes need a reason from a report, a review or a failing
+test. At freeze the die is 2264.64 by 1436.40 um (3.253 mm2), and its core is
+2224.32 by 1391.04 um (1.6:1) at 52.97% starting utilization. SB_DEPTH stays
+at 16, the depth nearest 30,000 logic cells (15 gives 29,273 and 17 gives
+31,299).
 
 | Targets against results | Target | Result | Run |
 |---|---|---|---|
-| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off R6 |
-| Longest load-hit latency | at most 5 cycles | 4 | sign-off R6 |
-| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | 11 of 11, gate simulation pass | sign-off R6 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off R6 |
-| Line and branch coverage | 90% | pass | sign-off R6 |
-| Logic cells (no buffers or ties) | about 30,000 | 30,179 | synthesis, commit 978b587 |
-| Starting and final utilization | 53% | 52.97%, 56.57% | R6 |
-| Core aspect ratio | 1.6:1 | 1.60:1 | R6 |
-| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | pass, worst setup +0.56 ns, worst hold +0.09 ns | sign-off R6 |
-| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R6 |
-| Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R6 |
-| Clock-domain crossings | listed schemes | pass | sign-off R6 |
-| Routing, opens and shorts, antennas | none | pass | sign-off R6 |
-| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.63% (VDD) | sign-off R6 |
-| LVS of the filled GDS | clean | pass | sign-off R6 |
-| DRC of the filled GDS | clean | only TM2.c (no TopMetal2 drawn): R6 main, well, latch-up and density tables; R7 whole deck with extra rules | sign-off R6, R7 |
-| Decap share of empty row sites | at least 50% | 60.0% | R7, own check |
-| Spare-cell groups | 2% of cell area, 150 um | 2.55%, 146.3 um | R7, own check |
-| Scan shift through every chain | 8 chains | 8 of 8 on the placed netlist | commit eafd46d |
-| Control outputs known after reset, four-state | none unknown | none unknown (RTL and netlist) | commit eafd46d |
-
-R6 is the layout of the netlist of the RTL at commit 1d4d46b (the RTL of the
-landed commits), taken through the flow as it stood before its last router
-setting (R7, committed in 6f1e88c). The sign-off run read R6's final DEF and
-GDS.
+| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off R8 |
+| Longest load-hit latency | at most 5 cycles | 4 | sign-off R8 |
+| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | 11 of 11, gate simulation pass | sign-off R8 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off R8 |
+| Line and branch coverage | 90% | 99.1%, 98.4% | sign-off R8 |
+| Logic cells (no buffers or ties) | about 30,000 | 30,179 | sign-off R8 |
+| Starting and final utilization | 53% | 52.97%, 56.55% | R8 |
+| Core aspect ratio | 1.6:1 | 1.60:1 | R8 |
+| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | pass, worst setup +0.081 ns, worst hold +0.066 ns | sign-off R8 |
+| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R8 |
+| Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R8 |
+| Clock-domain crossings | listed schemes | pass | sign-off R8 |
+| Global route | no overflow | 3 tracks on 3 gcell edges (best 1, R7) | R8 |
+| Routing, opens and shorts, antennas | none | pass | sign-off R8 |
+| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.626% (VDD), 0.623% (VSS) | sign-off R8 |
+| LVS of the filled GDS | clean | pass | sign-off R8 |
+| DRC of the filled GDS, metal and active fill | clean | only TM2.c (no TopMetal2 drawn) | sign-off R8 |
+| Decap share of empty row sites | at least 50% | 60.0% | R8, own check |
+| Spare-cell groups | 2% of cell area, 150 um | 2.55%, 145.4 um | R8, own check |
+| Scan shift through every chain | 8 chains | 8 of 8 on the routed netlist | R8, own check |
+| Control outputs known after reset, four-state | none unknown | none unknown (RTL, synthesized and routed netlists) | R8, own check |
+| Memory BIST test on the final netlist | pass | pass | R8, own check |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | R8, own check |
 
 Open items:
 
-- DRC: TopMetal2 density (TM2.c) cannot be met by a block that draws no
-  TopMetal2, because the chip's TopMetal2 crosses the block. It stands in
+- DRC: TopMetal2 density (TM2.c) fails on the block alone, because the grid
+  stops at TopMetal1 and the chip's TopMetal2 crosses the block. It stands in
   signoff/pending.
+- The global route ends 1 to 3 tracks over the adjusted capacity at macro
+  corners (3 in R8), although detailed routing closes with no violation. It
+  stands in signoff/pending after the attempts recorded in runs/.
+- The worst setup slack (+0.081 ns, into the east data macros' write data)
+  is thin. The flow's own timing gives that path +0.79 ns, because its
+  repairs do not see the sign-off's slow-corner wire capacitance (1.12 times
+  the nominal extraction).
 - The data channels carry about 265 nets against the plan's budget of 193.
-  Detailed routing closes with no violation, and the global route of R7 ends
-  with one track of overflow.
-- The scan chains end on data registers without reset, so scan_out is unknown
-  for up to 82 cycles after reset in the functional mode (the interface leaves
-  it undefined there).
-- SB_DEPTH (16) must be checked again against the cell count at RTL freeze,
-  and RTL freeze is still to be declared.
 - The locked planned size (60,000 cells) is twice the requirements' figure
   and stands in signoff/pending.
-- Not yet built: the hand-off views (LEF, Liberty, SPEF and SDC), the BIST
-  simulation on the final netlist, the runs/signoff.csv record, and the
-  scan shift and four-state checks on the routed netlist.
 
 ## Using it
 
@@ -83,11 +87,15 @@ The test command of every landing is
 
     make test
 
-It runs the sign-off function checks (lock, design, bench, mutants), the flow
-through placement with its floorplan and scan checks, the equivalence of the
-placed netlist with the RTL, the early sign-off of the placed design, the scan
-shift through every chain and the four-state reset check, in about 20
-minutes. `make model` runs the protocol models, which CI does not run. Build
+It runs the sign-off function checks (lock, design, bench, mutants and
+coverage), the flow through placement with its floorplan and scan checks, the
+equivalence of the placed netlist with the RTL, the early sign-off of the
+placed design, the scan shift through every chain, the four-state reset check
+of the RTL and both netlists and the memory BIST test of the placed netlist,
+in about 20 minutes. `make signoff` rebuilds everything from the netlist to
+the filled GDS and the hand-off views (`make handoff`, in build/handoff/),
+runs the project's own checks on them and then every check of the sign-off
+command. `make model` runs the protocol models, which CI does not run. Build
 results go to build/.
 
 ## Documents
