@@ -73,7 +73,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DEF) $(FLOW_DIR)/route.mk $(FLOW_DIR)/spares.t
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/route_adjust.tcl $(FLOW_DIR)/route_final.tcl
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/decap.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/decap.tcl $(FLOW_ROOT)/tools/route_repair.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb

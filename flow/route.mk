@@ -28,3 +28,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_SHARE = 0.6
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# timing repair on the extracted routed design
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 1.0
+export ROUTED_HOLD_MARGIN = 0.1
