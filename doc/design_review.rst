@@ -98,8 +98,10 @@ run of the testbench, selected with ``+test=NAME``.
        budget, common write nets, byte-enable masks, BIST patterns decoded
        beside the pins and unused bits tied locally.
      - Trial global route of the placed design, overflow and channel use in
-       ``runs/``. The data channels are still about 73 nets over budget, so
-       this row is open.
+       ``runs/``. The data channels carry about 265 nets, 72 over budget, so
+       this row is open. Every routed layout (R1 to R9) closed detailed
+       routing with no violation, so the two-way select inside the channel
+       was not added at RTL freeze.
    * - 9
      - Each store-buffer entry is about 400 cells, so the depth moves the
        count by about 1,700, while synthesis settings move it by far more.
@@ -191,7 +193,7 @@ run of the testbench, selected with ``+test=NAME``.
      - medium
      - Back-to-back macros are 35 um apart, which leaves one row for spare
        cells between the 10 um halos. 130 groups on 13 columns then reach
-       every point within 146.3 um (run R7).
+       every point within 145.4 um (run R9).
      - Spare-cell distance in the layout check (``make layout-check``) on the
        routed layout
    * - 18

@@ -833,9 +833,9 @@ Spare cells and decap
 Spare-cell groups stand on a grid of 13 columns across the core and rows in
 the south strip, both channels, both macro gaps and the north band, 130
 groups in all. Groups in a channel join the channel's fence and hold no flop,
-because clock buffers are kept out of fences. In the routed layout (run R7)
-the groups hold 2.55% of the cell area and the farthest point of the core
-lies 146.3 um from one, inside the 150 um limit. A group is one
+because clock buffers are kept out of fences. In the routed layout (run R9)
+the groups hold 2.53% of the cell area and the farthest point of the core
+lies 145.4 um from one, inside the 150 um limit. A group is one
 sg13g2_dfrbpq_1, one sg13g2_mux2_1, one sg13g2_a21oi_1, one sg13g2_buf_2, two
 sg13g2_nand2_1, two sg13g2_nor2_1 and two sg13g2_inv_1 (125.2 um2), before the
 spare margin of 1.25 that the flow applies to reach 2% after timing repair.
@@ -958,6 +958,15 @@ at the port registers.
 Every input is driven by an sg13g2_buf_4. Every output comes from a register,
 and no path runs from an input pin to an output pin. The constant AXI outputs
 are ties and have no timing.
+
+The layout repairs timing once more after detailed routing, on its own
+extraction of the routed design, and aims at 1.0 ns of setup slack and
+0.1 ns of hold slack. The sign-off's extraction gives long nets about 1.2
+times the capacitance of the layout's own, and its slow corner adds 12%.
+On a minimum-size driver with a 1 ns slew that made one write-data path
+to the data macros 0.7 ns later at sign-off than in the layout's timing
+(run R8), so the setup aim covers that gap. The hold aim is the 0.1 ns that
+the repair after the clock tree also keeps in hand.
 
 Test structures
 ---------------
