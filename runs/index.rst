@@ -181,6 +181,16 @@ router's count after detailed routing.
      - 0
      - 766,058
      - r07_rtl_freeze
+   * - R9
+     - same, repair after routing
+     - filled GDS, whole sign-off
+     - +0.525
+     - 0
+     - +0.105
+     - 3
+     - 0
+     - 770,879
+     - r07_rtl_freeze
    * - R8a
      - same, router Metal2 0.25, Metal3 0.35
      - filled GDS
@@ -212,7 +222,7 @@ router's count after detailed routing.
      - 
      - r07_rtl_freeze
 
-runs/signoff.csv holds the main figures of the whole sign-off run of R8. It
+runs/signoff.csv holds the main figures of the whole sign-off run of R9. It
 is written by ``signoff run signoff/vologda_l1d.toml --record`` and must not
 be edited. Each later whole run compares its figures with it.
 

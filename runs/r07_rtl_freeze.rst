@@ -1,5 +1,5 @@
-RTL freeze and the second full pass
-===================================
+RTL freeze and the full passes R8 and R9
+========================================
 
 RTL freeze
 ----------
@@ -187,9 +187,101 @@ parasitics. The sign-off takes the slow corner's wire capacitance as 1.12
 times the nominal extraction, and the repairs left a minimum-size AND-OR gate
 and buffer driving 70 and 195 fF, whose slews of about 1 ns make the path far
 more sensitive to capacitance than the flow sees. R7 had +0.485 ns at the
-same corner. The path meets timing, but its margin is thin, and a later layout
-change can take it below zero. The flow's repairs do not yet see the
-sign-off's capacitance scaling, which is listed as a weakness.
+same corner. The path met timing, but with a thin margin that a later layout
+change could take below zero, so R9 repairs the routed design once more.
+
+Repair after routing (R9)
+-------------------------
+
+R9 is R8 with one more timing repair after detailed routing, on the routed
+design's own extraction, aiming at 1.0 ns of setup and 0.1 ns of hold slack
+(tools/route_repair.tcl, set in flow/route.mk). Before it the flow read
++0.660 ns setup and +0.054 ns hold on the routed design, after one round
++0.765 ns and +0.121 ns. An aim of 0.75 ns gave the same flow figures but left
+the write-data path alone, and the sign-off's slack check of that layout read
++0.154 ns. With the 1.0 ns aim the repair reached that path too.
+
+The whole run of R9, ``signoff run signoff/vologda_l1d.toml --record -j 10``,
+took 93 minutes and rewrote runs/signoff.csv:
+
+    OPEN  drc          3 of 4 items passed, 5574 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1132.32, 718.20) in vologda_l1d
+    SIGNOFF OPEN vologda_l1d (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup
+     - Slow hold
+     - Typical setup
+     - Typical hold
+     - Fast setup
+     - Fast hold
+   * - func
+     - +0.525
+     - +0.368
+     - +1.975
+     - +0.207
+     - +2.509
+     - +0.105
+   * - shift
+     - +3.750
+     - +0.368
+     - +5.526
+     - +0.207
+     - +6.490
+     - +0.105
+   * - mbist
+     - +0.525
+     - +0.368
+     - +1.975
+     - +0.207
+     - +2.509
+     - +0.105
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R8
+     - R9
+   * - Worst setup, all modes and corners
+     - +0.081 ns
+     - +0.525 ns
+   * - Worst hold
+     - +0.066 ns
+     - +0.105 ns
+   * - Global-route overflow
+     - 3 tracks
+     - 3 tracks (the same global route)
+   * - Router and sign-off routing violations
+     - 0
+     - 0
+   * - DRC, LVS, antenna
+     - TM2.c only, clean, 0 nets
+     - TM2.c only, clean (233,865 instances, 45,038 nets), 0 nets
+   * - Static IR drop, VDD and VSS
+     - 0.626%, 0.623%
+     - 0.626% (7.51 mV), 0.622% (7.47 mV)
+   * - Power of the back-to-back hit workload
+     - 89.14 mW
+     - 89.15 mW
+   * - Cell area, final utilization
+     - 766,058 um2, 56.55%
+     - 770,879 um2, 56.70%
+   * - Decap share, spare share, farthest point from a spare group
+     - 60.0%, 2.55%, 145.4 um
+     - 59.8%, 2.53%, 145.4 um
+   * - Clock skew, port skew, clock slew at the typical corner
+     - 0.255 ns, 0.116 ns, 54.7 ps
+     - 0.256 ns, 0.116 ns, 54.7 ps
+
+The worst setup path now ends at ``u_data0.u_macro/A_DIN[23]`` (+0.525 ns),
+and the write-data path of R8 reads better than that. Every project check
+below passed on R9 as it did on R8, with the figures of the table above. The
+clock slew of R9 is at most 0.161 ns at the slow corner, 0.108 ns at the
+typical one and 0.079 ns at the fast one, in every mode (10,579 pins).
 
 Global-route overflow
 ---------------------
@@ -236,8 +328,8 @@ tries in r06_first_full_pass this target has missed in more than three
 well-founded attempts, so it stands in signoff/pending with R7's one track as
 its best figure. Detailed routing closed with no violation in every run.
 
-Project checks on R8
---------------------
+Project checks on R8 and R9
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +358,13 @@ Project checks on R8
 
 The landing checks (``bash .ci/run``) passed on a clean clone of commit
 8d58a1e in 21 minutes, with the sign-off function checks on four cores and
-another sign-off run sharing the machine.
+another sign-off run sharing the machine, and on commit 2738b82 in 16 minutes
+on eight cores.
 
 Not run
 -------
 
-The stricter antenna deck of the kit's antenna rules, which counts drivers
-that only a higher metal joins, was not run on the filled GDS. The sign-off's
-antenna check and the router's checker found no violation.
+A stricter copy of the kit's antenna deck, which gives no credit to a
+diode or a driver that only a higher metal joins, was run by hand on the
+filled GDS of R8 and of R9 (26 and 33 minutes) and found no violation. It is
+not part of ``make signoff``.
