@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+cells = 30000
 
 [limits]
 ir_drop_pct = 1.6
@@ -80,3 +80,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_load_hit_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+min = 3252000
+max = 3254000

@@ -75,8 +75,6 @@ Open items:
 - A stricter copy of the kit's antenna deck was run by hand on the filled GDS
   (no violation) and is not part of `make signoff`.
 - The data channels carry about 265 nets against the plan's budget of 193.
-- The locked planned size (60,000 cells) is twice the requirements' figure
-  and stands in signoff/pending.
 
 ## Using it
 
