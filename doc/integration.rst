@@ -120,14 +120,42 @@ Power
 
 The block has one supply pair, VDD and VSS, at 1.2 V. Its grid ends on
 TopMetal1 straps that run north-south, and its pins are those straps. The
-chip's TopMetal2 must connect five taps to each net, on the line at the
-core's mid-height, on the TopMetal1 strap of that net nearest to 1/10, 3/10,
-5/10, 7/10 and 9/10 of the core width. The specification gives their
-coordinates for the current outline.
+chip feeds each net through its own TopMetal2 line, which runs east-west
+across the whole block inside a corridor that the block keeps free:
 
-The block draws no TopMetal2. Chip TopMetal2 lines that cross it must keep
-5 um apart where one is wider than 5 um and they run side by side for more
-than 50 um (the kit's TM2.bR).
+.. list-table::
+   :header-rows: 1
+
+   * - Chip TopMetal2
+     - From y (um)
+     - To y (um)
+     - Taps onto TopMetal1 at x (um)
+   * - VSS line
+     - 693.2
+     - 713.2
+     - 260.56, 714.16, 1167.76, 1545.76, 1999.36
+   * - VDD line
+     - 723.2
+     - 743.2
+     - 222.76, 676.36, 1129.96, 1583.56, 2037.16
+   * - Corridor
+     - 688.2
+     - 748.2
+     -
+
+Coordinates are from the block's lower left corner. Each tap is a TopVia2
+array at the middle of its net's line (y 703.2 um for VSS, 733.2 um for VDD)
+on the 3.2 um TopMetal1 strap of that net centred at the given x. The lines
+are 20 um wide and 10 um apart, so they meet the kit's TM2.bR (5 um between
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um),
+and they keep 5 um from the block's TopMetal2 fill on both sides. The file
+``flow/supply_lines.txt`` holds the same figures for the scripts.
+
+The block draws TopMetal2 fill over the rest of its area (8 um squares, 4 um
+apart, 41.8% of the outline), which meets the kit's TopMetal2 density rules
+on the block alone. The abstract obstructs TopMetal2 everywhere except the
+corridor, so no chip wire other than the two supply lines may cross the
+block on TopMetal2.
 
 The block's static drop, from its taps to its cells, is within 1.6% at the
 power of the back-to-back hit workload, which is 2% at 1.25 times that power.
@@ -154,9 +182,10 @@ the view script changes, and not when only their dates do.
    * - ``vologda_l1d.lef``
      - The abstract (``CLASS BLOCK``): the outline, the 441 north pins on
        Metal4 and the 96 west pins on Metal3, ``VDD`` and ``VSS`` as the
-       TopMetal1 straps, and an obstruction over the whole outline on each
-       layer from Metal1 to TopMetal1. The connected signal pins carry their
-       antenna areas.
+       TopMetal1 straps, an obstruction over the whole outline on each
+       layer from Metal1 to TopMetal1, and one on TopMetal2 over the whole
+       outline except the supply corridor. The connected signal pins carry
+       their antenna areas.
    * - ``vologda_l1d.v``
      - The final netlist, with the scan chains stitched and without supply
        connections. Fill, decap and antenna diode cells are left out.
@@ -173,7 +202,8 @@ the view script changes, and not when only their dates do.
 
 The netlist, the SPEF and the models come from one routed database, so net
 and instance names agree between them. The chip reaches the supply pins from
-TopMetal2, which the abstract leaves free, at the taps given under Power.
+its TopMetal2 lines in the corridor, which the abstract leaves free, at the
+taps given under Power.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -859,20 +859,62 @@ rest, which on the 64x64 macro is only 18.9 um high (at the top in R0, at the
 bottom in MX). Each macro gets its own Metal5 straps, 3 um wide at 45 um pitch
 with VDD and VSS 8 um apart, offset so that a VDD strap runs along the middle
 of its VDDARRAY! band. The grid script checks that every supply band of
-every macro is crossed by a whole strap of its net. No signal uses TopMetal1,
-and the block draws no TopMetal2, so the kit's TopMetal2 spacing rule (TM2.bR)
-has nothing to judge here. A script shows that there is no TopMetal2 shape.
+every macro is crossed by a whole strap of its net. No signal uses TopMetal1.
 
-Taps
-~~~~
+Taps and the chip's supply lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip's TopMetal2 feeds five taps per net onto TopMetal1. They lie on one
-line at the core's mid-height (y 693.6 um), on the TopMetal1 strap of the net
-nearest to 1/10, 3/10, 5/10, 7/10 and 9/10 of the core width (x 222.2, 666.6,
-1111.0, 1555.3 and 1999.7 um), so each tap feeds an equal fifth of the width
-and the longest run along a strap is half the core height. These points are
-the power sources of the drop analysis, and the integration notes ask the chip
-grid for them.
+The chip's TopMetal2 feeds the grid through five taps per net onto the
+TopMetal1 straps. Each net has its own TopMetal2 line, which runs east-west
+across the whole block, because a single line at one height cannot reach the
+straps of both nets. The lines are 20 um wide and 10 um apart, centred on the
+core's mid-height (y 718.2 um in die coordinates), which keeps the longest run
+along a strap to half the core height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - From y (um)
+     - To y (um)
+     - Taps at x (um)
+   * - VSS
+     - 693.2
+     - 713.2
+     - 260.56, 714.16, 1167.76, 1545.76, 1999.36
+   * - VDD
+     - 723.2
+     - 743.2
+     - 222.76, 676.36, 1129.96, 1583.56, 2037.16
+
+A tap stands at the middle of its net's line (y 703.2 um for VSS and 733.2 um
+for VDD), on the TopMetal1 strap of the net nearest to 1/10, 3/10, 5/10, 7/10
+and 9/10 of the core width, so each tap feeds an equal fifth of the width.
+The tap x positions above are those of the present grid. These points are the
+power sources of the drop analysis. ``scripts/power_taps.py`` writes them
+from the routed layout and ``flow/supply_lines.txt``, which holds the lines
+and the corridor, and the layout check fails when a tap lies off its own
+line, on the other net's line or off a strap of its net.
+
+Both lines are wider than 5 um and run side by side over the whole block, so
+the kit's rule TM2.bR asks 5 um between them, and they keep 10 um. The
+corridor that holds them runs from y 688.2 um to 748.2 um over the whole
+width. It adds 5 um on each side of the lines, which covers both the 3 um
+that TopMetal2 fill keeps from other TopMetal2 and the TM2.bR spacing.
+
+TopMetal2 fill
+~~~~~~~~~~~~~~
+
+The kit's rules TM2.c and TM2.d ask for a global TopMetal2 density between
+25% and 70%, and the chip's lines over the block alone give about 3%. The
+block therefore draws TopMetal2 fill in its own top cell, outside the
+corridor: squares 8 um wide at a 12 um pitch (4 um apart), within the fill
+rules TM2Fil.a and TM2Fil.b (at least 5 um wide and 3 um apart). With the
+corridor left free the fill covers 41.8% of the die (run R10). The fill is
+floating and never touches the grid. The abstract obstructs TopMetal2 over
+the whole outline except the corridor, so the chip routes nothing over the
+fill and reaches the taps through the corridor alone. The layout check
+measures TM2.bR on the fill together with the chip's two lines.
 
 Drop budget
 ~~~~~~~~~~~
@@ -1141,7 +1183,8 @@ scripts cover the rest: a scan shift simulation through every chain on the
 final netlist, a short four-state simulation in which no control output is
 unknown after reset, starting and final utilization, the decap share of
 empty sites, the spare-cell distance, pin sides and order, macro orientation,
-chains and routing layers, and the absence of TopMetal2.
+chains and routing layers, TM2.bR on the TopMetal2 fill and the chip's
+supply lines, and the position of each supply tap on its own line.
 
 References
 ----------

@@ -10,7 +10,8 @@ import numpy
 # because the spine needs 25% of Metal2 in every 800 um window. For the same
 # reason the small Metal2 squares keep only 0.42 um from each other. Metal5
 # and TopMetal1 take one sparse pass, so the straps over the macros do not
-# take them past 60%. Activ fill keeps 0.42 um from Activ, 1.1 um from
+# take them past 60%. TopMetal2 fill stays out of the corridor of the chip's
+# supply lines, which already holds the fill's clearance to them. Activ fill keeps 0.42 um from Activ, 1.1 um from
 # contacts and poly and 1.0 um from wells and TRANS.
 SHIFTS = ((0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5))
 SMALL = [(1.0, 1.0, 0.6, shift) for shift in SHIFTS]
@@ -22,6 +23,7 @@ LAYERS = {
     "Metal4": ((50, 22), [(3.0, 3.0, 0.6)] + SMALL, [((50, 0), 0.42), ((50, 2), 0.42)]),
     "Metal5": ((67, 22), [(3.0, 2.0, 1.0)], [((67, 0), 0.5), ((67, 2), 0.5)]),
     "TopMetal1": ((126, 22), [(10.0, 5.0, 3.0)], [((126, 0), 3.0), ((126, 2), 3.0)]),
+    "TopMetal2": ((134, 22), [(8.0, 8.0, 4.0)], [((134, 0), 3.0), ((134, 2), 3.0), ((26, 0), 4.9)]),
     "Activ": ((1, 22), [(3.4, 3.4, 1.6)], [((1, 0), 0.42), ((6, 0), 1.1), ((5, 0), 1.1), ((31, 0), 1.0),
                                           ((32, 0), 1.0), ((26, 0), 1.0)]),
 }
@@ -79,6 +81,14 @@ def boxes_of(layer, datatype, skip_macros):
     return found
 
 
+corridor = []
+with open(lines) as plan:
+    for words in (line.split("#")[0].split() for line in plan):
+        if words and words[0] == "corridor":
+            corridor.append((die.left, um(float(words[1])), die.right, um(float(words[2]))))
+if len(corridor) != 1:
+    raise RuntimeError("fill: %s gives %d corridors, not one" % (lines, len(corridor)))
+
 macros = [(box.left, box.bottom, box.right, box.top) for box in
           (instance.bbox() for instance in top.each_inst() if instance.cell.name.startswith(MACROS[:-1]))]
 
@@ -103,6 +113,8 @@ for name, (target, passes, stops) in LAYERS.items():
         for boxes, clearance in drawn:
             block(stopped, boxes, clearance, origin, pitch, size)
         block(stopped, placed, um(gap), origin, pitch, size)
+        if name == "TopMetal2":
+            block(stopped, corridor, 0, origin, pitch, size)
 
         shapes = top.shapes(layout.layer(*target))
         for row, column in zip(*numpy.nonzero(~stopped)):

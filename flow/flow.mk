@@ -58,9 +58,13 @@ $(FLOW_CHANNELS): $(FLOW_DEF)
 
 flow-trial-route: $(FLOW_CHANNELS)
 
-$(FLOW_PICTURE): $(FLOW_DEF) $(FLOW_ROOT)/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_DEF) FLOW_PICTURE=$(FLOW_PICTURE) \
-	  $(PICTURE_EXE) -no_init -exit $(FLOW_ROOT)/scripts/layout_picture.tcl
+# The picture needs the Qt fonts, which KLayout's batch mode lacks, so the
+# script runs in a hidden view on the offscreen platform.
+PICTURE_SCRIPT := $(FLOW_ROOT)/scripts/layout_picture.py
+PICTURE = QT_QPA_PLATFORM=offscreen $(KLAYOUT_EXE) -z -nc -rx -r $(PICTURE_SCRIPT)
+
+$(FLOW_PICTURE): $(FLOW_DEF) $(PICTURE_SCRIPT)
+	$(PICTURE) -rd def_file=$(FLOW_DEF) -rd picture_file=$(FLOW_PICTURE)
 
 flow-picture: $(FLOW_PICTURE)
 
@@ -81,19 +85,18 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # Fill goes into the GDS alone, in the top cell, so the database keeps only
 # the routed design.
-$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/fill.py
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/fill.py $(FLOW_DIR)/supply_lines.txt
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
 	$(KLAYOUT_EXE) -b -r $(FLOW_DIR)/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FINAL_GDS) \
-	  -rd report=$(FLOW_REPORTS)/fill.txt
+	  -rd lines=$(FLOW_DIR)/supply_lines.txt -rd report=$(FLOW_REPORTS)/fill.txt
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(ROUTED_PICTURE): $(FINAL_DEF) $(FLOW_ROOT)/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(ROUTED_PICTURE) FLOW_PICTURE_ROUTED=1 \
-	  $(PICTURE_EXE) -no_init -exit $(FLOW_ROOT)/scripts/layout_picture.tcl
+$(ROUTED_PICTURE): $(FINAL_DEF) $(PICTURE_SCRIPT)
+	$(PICTURE) -rd def_file=$(FINAL_DEF) -rd picture_file=$(ROUTED_PICTURE)
 
 flow-routed-picture: $(ROUTED_PICTURE)
 
@@ -104,7 +107,8 @@ CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) 
 
 layout-check: $(FINAL_DEF) $(FINAL_GDS)
 	python3 $(FLOW_ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
-	  --outline $(FLOW_REPORTS)/outline.txt
+	  --outline $(FLOW_REPORTS)/outline.txt --lines $(FLOW_DIR)/supply_lines.txt \
+	  --sources $(FLOW_ROOT)/signoff/power_sources.toml
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_DIR)/config.mk \
 	  --pin-order $(FLOW_DIR)/pin_order.txt --only pins
 

@@ -11,7 +11,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/vologda_l1d.gds $(HANDOFF_DIR)/vologda_l1d.spef 
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vologda_l1d_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vologda_l1d_$(mode).sdc)
 
+HANDOFF_LINES := flow/supply_lines.txt
 HANDOFF_SESSION = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) \
+  HANDOFF_LINES=$(abspath $(HANDOFF_LINES)) \
   HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) $(OPENROAD_EXE) -no_init -no_splash -threads $(PNR_THREADS) \
   -exit flow/handoff_views.tcl
 
@@ -22,7 +24,7 @@ handoff_stamp = mkdir -p $(HANDOFF_WORK) && sha256sum $(1) > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_WORK)/layout.sha256: $(HANDOFF_GDS) FORCE
-	$(call handoff_stamp,$(HANDOFF_ODB) flow/handoff_views.tcl)
+	$(call handoff_stamp,$(HANDOFF_ODB) flow/handoff_views.tcl $(HANDOFF_LINES))
 
 $(HANDOFF_WORK)/timing.sha256: $(HANDOFF_GDS) FORCE
 	$(call handoff_stamp,$(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handoff_views.tcl constraints/*.sdc)
@@ -70,11 +72,12 @@ $(HANDOFF_DIR)/vologda_l1d_%.sdc: $(HANDOFF_WORK)/timing.sha256
 	  || { tail -n 20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 
 handoff: $(HANDOFF_VIEWS)
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR)
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --lines $(HANDOFF_LINES)
 
 # every faulty copy of the views must fail the check
 handoff-cases: $(HANDOFF_VIEWS)
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --cases tests/cases/handoff --work $(HANDOFF_WORK)/cases
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --lines $(HANDOFF_LINES) --cases tests/cases/handoff \
+	  --work $(HANDOFF_WORK)/cases
 
 FORCE:
 

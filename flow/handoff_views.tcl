@@ -23,6 +23,35 @@ switch $view {
 
     write_abstract_lef -bloat_occupied_layers $output
 
+    # TopMetal2 is obstructed wherever the block draws fill, which is all of
+    # it but the corridor of the chip's supply lines.
+    set channel [open $::env(HANDOFF_LINES)]
+    set corridor {}
+    foreach line [split [read $channel] \n] {
+      if {[lindex $line 0] eq "corridor"} {
+        set corridor [lrange $line 1 2]
+      }
+    }
+    close $channel
+    if {[llength $corridor] != 2} {
+      error "no corridor in $::env(HANDOFF_LINES)"
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {double([$die xMax]) / $dbu}]
+    set height [expr {double([$die yMax]) / $dbu}]
+    set obstruction [format "    LAYER TopMetal2 ;\n     RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;\n" \
+      $width [lindex $corridor 0] [lindex $corridor 1] $width $height]
+    set channel [open $output]
+    set text [read $channel]
+    close $channel
+    if {![regsub {(\n  OBS\n(?:    LAYER [^\n]*\n(?:     RECT [^\n]*\n)+)+)} $text "\\1$obstruction" text]} {
+      error "the abstract has no obstructions"
+    }
+    set channel [open $output w]
+    puts -nonewline $channel $text
+    close $channel
+
     # fill, decap, antenna diodes and taps carry no function
     set physical {}
     foreach lib [[ord::get_db] getLibs] {

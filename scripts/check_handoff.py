@@ -152,7 +152,75 @@ def gds_outline(path):
     return [(cell.name, cell.dbbox()) for cell in layout.top_cells()]
 
 
-def check(folder, notes):
+def read_corridor(path):
+    for words in (line.split("#")[0].split() for line in Path(path).read_text().splitlines()):
+        if len(words) == 3 and words[0] == "corridor":
+            return float(words[1]), float(words[2])
+    raise ValueError("%s gives no corridor" % path)
+
+
+def lef_obstructions(path, layer):
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", path.read_text(), re.S | re.M)
+    if not obstruction:
+        return []
+    boxes, current = [], None
+    for line in obstruction.group(1).splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            current = words[1]
+        elif words[:1] == ["RECT"] and current == layer:
+            boxes.append(tuple(float(word) for word in words[1:5]))
+    return boxes
+
+
+# TopMetal2 fill of the GDS, in um
+def gds_topmetal2(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(path))
+    boxes = []
+    for top in layout.top_cells():
+        for datatype in (0, 22):
+            index = layout.find_layer(134, datatype)
+            if index is None:
+                continue
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                box = shapes.shape().dbbox().transformed(shapes.dtrans())
+                boxes.append((box.left, box.bottom, box.right, box.top))
+                shapes.next()
+    return boxes
+
+
+# The abstract obstructs TopMetal2 over every fill shape of the GDS and
+# leaves the corridor of the chip's supply lines free.
+def topmetal2_faults(folder, corridor, width, height, notes):
+    faults = []
+    obstructions = lef_obstructions(folder / (DESIGN + ".lef"), "TopMetal2")
+    fill = gds_topmetal2(folder / (DESIGN + ".gds"))
+    low, high = corridor
+    if not fill:
+        faults.append("GDS has no TopMetal2 fill")
+    inside = [box for box in fill if box[1] < high and box[3] > low]
+    if inside:
+        faults.append("%d TopMetal2 shapes of the GDS lie in the corridor from %.2f to %.2f um, first at %.2f %.2f"
+                      % (len(inside), low, high, inside[0][0], inside[0][1]))
+    blocking = [box for box in obstructions if box[1] < high and box[3] > low]
+    if blocking:
+        faults.append("LEF obstructs TopMetal2 in the corridor from %.2f to %.2f um" % (low, high))
+    covered = (lambda box: any(o[0] <= box[0] and o[1] <= box[1] and o[2] >= box[2] and o[3] >= box[3]
+                               for o in obstructions))
+    bare = [box for box in fill if not covered(box)]
+    if bare:
+        faults.append("%d TopMetal2 shapes of the GDS lie outside the LEF's TopMetal2 obstructions, first at "
+                      "%.2f %.2f" % (len(bare), bare[0][0], bare[0][1]))
+    if sorted(obstructions) != sorted([(0.0, 0.0, width, low), (0.0, high, width, height)]):
+        faults.append("LEF's TopMetal2 obstructions %s are not the outline less the corridor" % obstructions)
+    notes.append("TopMetal2: %d fill shapes, corridor %.2f to %.2f um free in GDS and LEF" % (len(fill), low, high))
+    return faults
+
+
+def check(folder, notes, corridor):
     folder = Path(folder)
     faults = []
 
@@ -195,6 +263,7 @@ def check(folder, notes):
             faults.append("LEF has no %s pin %s on TopMetal1" % (use.lower(), name))
     notes.append("%.2f by %.2f um, netlist %d ports, LEF %d signal and %d supply pins"
                  % (width, height, len(ports), len(signal), len(pins) - len(signal)))
+    faults += topmetal2_faults(folder, corridor, width, height, notes)
 
     # timing models
     arcs = {}
@@ -246,7 +315,7 @@ def check(folder, notes):
 # A case is a sed recipe applied to one view in a copy of the views. Its
 # first lines name the fault that it must raise and the view that it makes,
 # optionally from another view.
-def run_cases(cases, views, work):
+def run_cases(cases, views, work, corridor):
     recipes = sorted(Path(cases).glob("*.sed"))
     if not recipes:
         print("no cases in %s" % cases)
@@ -276,7 +345,7 @@ def run_cases(cases, views, work):
             failed += 1
             continue
         try:
-            faults = check(copy, [])
+            faults = check(copy, [], corridor)
         except (OSError, ValueError, IndexError, ImportError) as error:
             faults = ["cannot run: %s" % error]
         found = [fault for fault in faults if expect.group(1) in fault]
@@ -297,12 +366,14 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--cases", help="folder of recipes for faulty views, each of which must fail")
     parser.add_argument("--work", default="build/handoff_work/cases", help="folder for the faulty copies")
+    parser.add_argument("--lines", required=True, help="the chip's TopMetal2 supply lines and their corridor")
     args = parser.parse_args()
+    corridor = read_corridor(args.lines)
     if args.cases:
-        return run_cases(args.cases, args.views, args.work)
+        return run_cases(args.cases, args.views, args.work, corridor)
     notes = []
     try:
-        faults = check(args.views, notes)
+        faults = check(args.views, notes, corridor)
     except (OSError, ValueError, IndexError, ImportError) as error:
         faults = ["cannot run: %s" % error]
     for note in notes:

@@ -20,6 +20,8 @@ ROW_HEIGHT_UM = 3.78
 # TM2.bR of the kit: lines wider than 5 um that run side by side for more
 # than 50 um keep 5 um apart
 TOPMETAL2 = (134, 0)
+TOPMETAL2_FILL = (134, 22)
+TAPS_PER_NET = 5
 TM2_WIDE_UM = 5.0
 TM2_SPACE_UM = 5.0
 TM2_RUN_UM = 50.0
@@ -28,7 +30,21 @@ DECAP = re.compile(r"sg13g2_decap_")
 FILL = re.compile(r"sg13g2_fill_")
 SPARE = re.compile(r"^(spare_\d+_\d+)_")
 
-RULES = ["utilization", "decap", "spares", "tm2"]
+RULES = ["utilization", "decap", "spares", "tm2", "taps"]
+
+
+def read_lines(path):
+    lines, corridor = {}, None
+    for words in (line.split("#")[0].split() for line in Path(path).read_text().splitlines()):
+        if len(words) == 4 and words[0] == "line":
+            lines[words[1]] = (float(words[2]), float(words[3]))
+        elif len(words) == 3 and words[0] == "corridor":
+            corridor = (float(words[1]), float(words[2]))
+        elif words:
+            raise CannotRun("%s: cannot read '%s'" % (path, " ".join(words)))
+    if set(lines) != {"VDD", "VSS"}:
+        raise CannotRun("%s gives the lines of %s, not of VDD and VSS" % (path, sorted(lines)))
+    return lines, corridor
 
 
 def area_of(component, masters):
@@ -177,19 +193,86 @@ def topmetal2_faults(region, dbu):
     return faults
 
 
+# The chip's supply lines cross the whole block, so they are judged together
+# with the fill that the block draws.
 def check_tm2(context):
     gds = context["gds"]
     if gds is None:
         raise CannotRun("no GDS")
+    if context["lines"] is None:
+        raise CannotRun("no supply lines")
     import klayout.db as db
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
     if top is None:
         raise CannotRun("the GDS has no top cell")
-    index = layout.find_layer(*TOPMETAL2)
-    region = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
+    region = db.Region()
+    for layer in (TOPMETAL2, TOPMETAL2_FILL):
+        index = layout.find_layer(*layer)
+        if index is not None:
+            region.insert(db.Region(top.begin_shapes_rec(index)))
+    outline = top.dbbox()
+    lines, _ = read_lines(context["lines"])
+    for low, high in lines.values():
+        region.insert(db.DBox(outline.left, low, outline.right, high).to_itype(layout.dbu))
+    print("  chip lines %s" % ", ".join("%s %.2f to %.2f um" % (net, *span) for net, span in sorted(lines.items())))
     return topmetal2_faults(region, layout.dbu)
+
+
+def topmetal1_straps(path):
+    straps, net, scale = {}, None, 1000.0
+    stripe = re.compile(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("SPECIALNETS"):
+                inside = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif inside:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                found = stripe.search(line)
+                if found and net:
+                    width, x0, y0, x1, y1 = (int(value) / scale for value in found.groups())
+                    if x0 == x1:
+                        straps.setdefault(net, []).append((x0, width, min(y0, y1), max(y0, y1)))
+    if not straps:
+        raise CannotRun("%s has no TopMetal1 straps" % path)
+    return straps
+
+
+# Each net's taps stand on its own chip line and on a TopMetal1 strap of the
+# net, so no tap lies under the other net's line.
+def check_taps(context):
+    if context["lines"] is None or context["sources"] is None:
+        raise CannotRun("no supply lines or power sources")
+    import tomllib
+    lines, _ = read_lines(context["lines"])
+    with open(context["sources"], "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    straps = topmetal1_straps(context["def_path"]) if context.get("def_path") else None
+    faults = []
+    for net in ("VDD", "VSS"):
+        taps = sources.get(net, [])
+        print("  %s: %d taps" % (net, len(taps)))
+        if len(taps) != TAPS_PER_NET:
+            faults.append("%s has %d taps, not %d" % (net, len(taps), TAPS_PER_NET))
+        for layer, x, y in taps:
+            for other, (low, high) in lines.items():
+                if low <= y <= high and other != net:
+                    faults.append("%s tap at %.2f %.2f um lies on the %s line" % (net, x, y, other))
+            low, high = lines[net]
+            if not low <= y <= high:
+                faults.append("%s tap at %.2f %.2f um is off the %s line (%.2f to %.2f um)" % (net, x, y, net, low, high))
+            if straps is not None and not any(abs(x - centre) <= width / 2 and bottom <= y <= top
+                                              for centre, width, bottom, top in straps.get(net, [])):
+                faults.append("%s tap at %.2f %.2f um is on no TopMetal1 strap of %s" % (net, x, y, net))
+    return faults
 
 
 CHECKS = {
@@ -197,6 +280,7 @@ CHECKS = {
     "decap": check_decap,
     "spares": check_spares,
     "tm2": check_tm2,
+    "taps": check_taps,
 }
 
 
@@ -218,21 +302,35 @@ def run(rules, context):
     return failed
 
 
-# A case of the TopMetal2 rule lists rectangles (layer x0 y0 x1 y1 in um),
-# which are written to a GDS and measured from there.
-def case_gds(path, folder):
+# A case lists TopMetal2 rectangles (TopMetal2 x0 y0 x1 y1), the chip's
+# supply lines (line NET y0 y1) and taps (tap NET x y), in um. The rectangles
+# are written to a GDS and measured from there.
+def case_files(path, folder):
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("case")
+    lines, taps = [], {}
     for line in path.read_text().splitlines():
         words = line.split("#")[0].split()
         if len(words) == 5 and words[0] == "TopMetal2":
             x0, y0, x1, y1 = (float(word) for word in words[1:])
             top.shapes(layout.layer(*TOPMETAL2)).insert(db.DBox(x0, y0, x1, y1))
+        elif words and words[0] in ("line", "corridor"):
+            lines.append(" ".join(words))
+        elif len(words) == 4 and words[0] == "tap":
+            taps.setdefault(words[1], []).append('["TopMetal1", %s, %s]' % (words[2], words[3]))
     gds = Path(folder) / (path.stem + ".gds")
     layout.write(str(gds))
-    return gds
+    files = {"gds": gds, "lines": None, "sources": None}
+    if lines:
+        files["lines"] = Path(folder) / (path.stem + "_lines.txt")
+        files["lines"].write_text("\n".join(lines) + "\n")
+    if taps:
+        files["sources"] = Path(folder) / (path.stem + "_sources.toml")
+        files["sources"].write_text("[power]\n" + "".join("sources.%s = [%s]\n" % (net, ", ".join(points))
+                                                         for net, points in taps.items()))
+    return files
 
 
 def run_cases(args):
@@ -250,11 +348,11 @@ def run_cases(args):
                 continue
             rule, expected = header.groups()
             context = {"design": None, "masters": read_lef(args.lef or default_lefs()), "outline": None,
-                       "gds": None, "case": True}
+                       "gds": None, "lines": None, "sources": None, "case": True}
             if path.suffix == ".def":
                 context["design"] = read_def(path)
             else:
-                context["gds"] = case_gds(path, folder)
+                context.update(case_files(path, folder))
             print("case %s, rule %s" % (path.name, rule))
             try:
                 faults = CHECKS[rule](context)
@@ -273,10 +371,12 @@ def run_cases(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the final layout to the utilization, decap, spare-cell "
-                                     "and TopMetal2 targets.")
+                                     "TopMetal2 and supply tap targets.")
     parser.add_argument("--def", dest="def_path", help="final design")
     parser.add_argument("--gds", help="final GDS")
     parser.add_argument("--outline", help="outline record of the floorplan step")
+    parser.add_argument("--lines", help="the chip's TopMetal2 supply lines over the block")
+    parser.add_argument("--sources", help="power sources of the drop analysis, the chip's taps")
     parser.add_argument("--lef", action="append", help="LEF files; the kit's by default")
     parser.add_argument("--only", action="append", choices=RULES, help="run these rules alone")
     parser.add_argument("--cases", help="folder of faulty inputs, each of which must fail its rule")
@@ -289,6 +389,9 @@ def main():
         "masters": read_lef(args.lef or default_lefs()),
         "outline": args.outline,
         "gds": args.gds,
+        "lines": args.lines,
+        "sources": args.sources,
+        "def_path": args.def_path,
         "case": False,
     }
     failed = run(rules, context)
