@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 add_pdn_stripe -grid core -layer Metal5 -width 1.8 -spacing 36.0 -pitch 75.6 -offset 1.5 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A via stack as wide as the TopMetal1 strap took 7 of the 15 upright tracks
+# of Metal2 and Metal4 in every gcell column that it crossed, and global
+# routing overflowed there. Two columns of cuts leave those tracks free.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Memory supplies are upright Metal4 pins: VSS! over the full height, VDD!
