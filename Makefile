@@ -6,6 +6,8 @@ SIGNOFF_CONFIG := signoff/vologda_l1d.toml
 SIGNOFF_OUT := build/signoff
 # cores for a sign-off run; empty takes them all
 SIGNOFF_JOBS ?=
+# --record writes the run's main figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include tools/synth.mk
@@ -26,6 +28,7 @@ help:
 	@echo "make scan-shift scan shift through every chain of the layout netlist"
 	@echo "make xcheck     four-state check of the control outputs after reset"
 	@echo "make bist       memory BIST run of the testbench on the routed netlist"
+	@echo "make pin-check  checks at the macro and clock-gate pins during the testbench's runs"
 	@echo "make handoff    hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check"
 	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
@@ -51,10 +54,13 @@ signoff: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck xcheck-cases
 	$(MAKE) bist bist-cases bist-synth BIST_NETLIST=$(FINAL_NETLIST)
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vologda_l1d
+	$(MAKE) pin-check pin-check-cases
+	$(MAKE) pin-check-netlist PIN_NETLIST=$(SYNTH_NETLIST)
+	$(MAKE) pin-check-netlist PIN_NETLIST=$(FINAL_NETLIST)
+	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/vologda_l1d
 
 # the landing checks
-test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout
+test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases
 
 bist-placed: place
 	$(MAKE) bist BIST_NETLIST=$(FLOW_NETLIST)

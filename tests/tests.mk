@@ -107,4 +107,55 @@ bist-cases:
 	done; \
 	if [ $$blind = 0 ]; then echo "BIST CASES PASS"; else echo "BIST CASES FAIL"; exit 1; fi
 
-.PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases bist bist-synth bist-cases
+# macro and clock-gate pins, checked by bound assertions during bench runs
+PIN_DIR := build/pins
+PIN_CHECK := tests/pins/macro_pins.sv
+PIN_RUNS ?= mbist workload cases
+PIN_NETLIST ?= $(SYNTH_NETLIST)
+
+# $(call pin_runs,SIMULATION,LOG_DIR) stops at the first run that fails or
+# whose log lacks the count of bound checkers
+pin_runs = (mkdir -p $(2); \
+  for run in $(PIN_RUNS); do \
+    log=$(2)/$$run.log; \
+    if $(1) +test=$$run > $$log 2>&1 && grep -q '^pin count: ' $$log; then \
+      echo "$$run: pass, $$(grep -m1 -o 'pin count: .*' $$log)"; \
+    else \
+      echo "$$run: fail: $$(grep -m1 -o 'pin check: .*' $$log || echo see $$log)"; exit 1; \
+    fi; \
+  done)
+
+pin-check:
+	@$(call pin_runs,$(call simulate,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(TEST_RTL) $(BENCH_FILES) $(PIN_CHECK)),$(PIN_DIR)/rtl) \
+	  && echo "PIN CHECK PASS" || { echo "PIN CHECK FAIL"; exit 1; }
+
+# the netlist is read where synthesis or the flow left it and never rebuilt here
+pin-check-netlist:
+	@test -f $(PIN_NETLIST) || { echo "$(PIN_NETLIST) is missing"; exit 1; }
+	@$(call pin_runs,$(call simulate_netlist,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(PIN_NETLIST) $(BENCH_FILES) $(PIN_CHECK)),$(PIN_DIR)/$(basename $(notdir $(PIN_NETLIST)))) \
+	  && echo "PIN CHECK PASS" || { echo "PIN CHECK FAIL"; exit 1; }
+
+# every faulty RTL must fail a pin check, each recipe applied to its file in a copy
+pin-check-cases:
+	mkdir -p $(PIN_DIR)/cases
+	@blind=0; \
+	for recipe in tests/cases/pins/*.sed; do \
+	  name=$$(basename $$recipe .sed); \
+	  copy=$(PIN_DIR)/cases/$$name; \
+	  target=$${name%%.*}.sv; \
+	  rm -rf $$copy; mkdir -p $$copy; cp rtl/*.sv $$copy/; \
+	  sed -f $$recipe rtl/$$target > $$copy/$$target || exit 1; \
+	  if cmp -s $$copy/$$target rtl/$$target; then echo "$$name: the recipe changes nothing"; blind=1; continue; fi; \
+	  files=$$(echo $(TEST_RTL) | sed "s|rtl/|$$copy/|g"); \
+	  $(call pin_runs,$(call simulate,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $$files $(BENCH_FILES) $(PIN_CHECK)),$$copy) > $$copy/pins.out; \
+	  reason=$$(grep -m1 -o 'fail: .*' $$copy/pins.out | cut -c7-); \
+	  case "$$reason" in \
+	    "pin check: "*) echo "$$name: failed as expected: $$reason";; \
+	    "") echo "$$name: passed"; blind=1;; \
+	    *) echo "$$name: failed without a pin check: $$reason"; blind=1;; \
+	  esac; \
+	done; \
+	if [ $$blind = 0 ]; then echo "PIN CHECK CASES PASS"; else echo "PIN CHECK CASES FAIL"; exit 1; fi
+
+.PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases bist bist-synth bist-cases \
+  pin-check pin-check-netlist pin-check-cases
