@@ -5,37 +5,161 @@ Vologda-L1D is delivered as one hard block, ``vologda_l1d``, that is placed
 twice in the MCU, once beside each core. Both instances use the same GDS. The
 block sits in a corner of the core area and is reached only from the channel
 along its north edge, the core from the west part of that edge and L2 from
-the east part. The pins and registers are specified in ``doc/interface.rst``,
-and the design, floorplan and budgets in ``doc/spec.rst``.
+the east part. The pins and registers are specified in the interface manual,
+"Vologda-L1D interface", and the design, floorplan and budgets in
+"Vologda-L1D specification".
+
+Pins
+----
+
+The block has 441 signal pins on the north edge, on Metal4, and 96 on the
+west edge, on Metal3. The north pins are spread evenly over the core width
+at an average pitch of 5.04 um, each on a Metal4 track. The west pins stand
+at 4.2 um pitch from the top of the core down. Their order is fixed by
+``flow/pin_order.txt``, which holds one group a line with its edge and its
+ports. A bus takes its bits from the lowest index up, so bit 0 is the west
+end of a north bus and the north end of a west bus. The core's and L2's
+channel wiring must follow this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 56 12
+
+   * - Edge
+     - Group
+     - Ports in order
+     - Pins
+   * - north
+     - core request
+     - ``core_req_valid``, ``core_req_ready``, ``core_req_write``,
+       ``core_req_id``, ``core_req_addr``, ``core_req_be``,
+       ``core_req_wdata``
+     - 110
+   * - north
+     - core response
+     - ``core_rsp_valid``, ``core_rsp_id``, ``core_rsp_rdata``,
+       ``core_rsp_error``
+     - 69
+   * - north
+     - clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+   * - north
+     - AXI write address
+     - ``m_axi_awaddr``, ``m_axi_awlen``, ``m_axi_awsize``,
+       ``m_axi_awburst``, ``m_axi_awcache``, ``m_axi_awprot``,
+       ``m_axi_awvalid``, ``m_axi_awready``
+     - 54
+   * - north
+     - AXI write data
+     - ``m_axi_wdata``, ``m_axi_wstrb``, ``m_axi_wlast``, ``m_axi_wvalid``,
+       ``m_axi_wready``
+     - 75
+   * - north
+     - AXI write response
+     - ``m_axi_bresp``, ``m_axi_bvalid``, ``m_axi_bready``
+     - 4
+   * - north
+     - AXI read address
+     - ``m_axi_arid``, ``m_axi_araddr``, ``m_axi_arlen``, ``m_axi_arsize``,
+       ``m_axi_arburst``, ``m_axi_arcache``, ``m_axi_arprot``,
+       ``m_axi_arvalid``, ``m_axi_arready``
+     - 56
+   * - north
+     - AXI read data
+     - ``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``,
+       ``m_axi_rvalid``, ``m_axi_rready``
+     - 71
+   * - west
+     - register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - 75
+   * - west
+     - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``,
+       ``mbist_done``, ``mbist_fail``
+     - 21
+
+The north groups run from west to east and the west groups from north to
+south, in the order of the table.
+
+Every output is driven by a register or tied to a constant, and no path runs
+through the block from an input to an output. The block was signed off with
+the budgets below outside its pins, measured from the clock at the block's
+port registers. Inputs are driven by an sg13g2_buf_4. Minimum input and
+output delays are 0 ns, and in the shift mode every port has half the shift
+period outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 30 16
+
+   * - Pins
+     - Clock
+     - Outside the block
+     - Load
+   * - ``core_*``
+     - ``clk``
+     - 3.3 ns
+     - 20 fF
+   * - ``m_axi_*``
+     - ``clk``
+     - 4.6 ns
+     - 50 fF
+   * - ``reg_*`` other than ``reg_clk`` and ``reg_rst_n``
+     - ``reg_clk``
+     - half the period
+     - 20 fF
+   * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in[6:0]``,
+       ``scan_out[6:0]``, ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - half the period
+     - 20 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - half the period
+     - 20 fF
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 14 60
+   :widths: 12 10 14 12 12 40
 
-   * - Clock
+   * - Pin
      - Edge
-     - Period
-     - Note
+     - func
+     - shift
+     - mbist
+     - Source
    * - ``clk``
      - north
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
      - 8.333 ns
-     - Also clocks the core's load and store unit and L2's port for this
-       master. Both neighbors time their side of the port against the same
-       clock, so the block's port budgets (core 3.3 ns, AXI 4.6 ns outside)
-       are theirs to meet.
+     - The chip's clock, which also clocks the core's load and store unit
+       and L2's port for this master. In the shift mode the chip's scan
+       shift clock.
    * - ``reg_clk``
      - west
+     - 33.333 ns (30 MHz)
+     - 40 ns
      - 33.333 ns
-     - Asynchronous to ``clk``. Any 30 MHz clock of the system controller.
+     - The clock of the register port's master, asynchronous to ``clk``. In
+       the shift mode the chip's scan shift clock.
 
-In the shift mode both clocks run at 40 ns. The block generates and divides
-no clock, so no port needs a derived clock at its boundary. The block's
-timing model gives the clock insertion delay from each clock pin to the port
-registers, and the chip's tree should balance ``clk`` at the block pin
-against the core's and L2's registers by that figure.
+The block generates and divides no clock, so no port needs a derived clock
+at its boundary. The two clocks are timed as asynchronous in every mode, and
+no scan chain crosses between them, so in the shift mode both pins may come
+from one source. MBIST runs at the functional period of ``clk``.
+
+The core and L2 time their side of the port against the same ``clk``, so the
+port budgets above are theirs to meet. Because the budgets count from the
+clock at the block's port registers, the chip's tree must balance ``clk`` at
+the block pin against the core's and L2's registers by the block's clock
+insertion delay, which the timing model gives at each corner.
 
 Resets
 ------
@@ -59,61 +183,14 @@ Resets
      - Reset of the register port. It may be asserted alone, or together
        with ``rst_n``.
 
-Both resets may be asserted asynchronously and are released inside the block
-through its own synchronizers, so they need no timing relation to their
-clocks. The first access may come in the first cycle after release. A reset
-shorter than its minimum is not supported.
+Both resets are active low and may be asserted asynchronously. In the func
+and mbist modes each is released through the block's own synchronizer in its
+own clock, so it needs no timing relation to that clock. The first access may
+come in the first cycle after release. A reset shorter than its minimum is
+not supported.
 
-Mode pins
----------
-
-``test_mode``, ``scan_en`` and ``mbist_en`` are static. They are set by the
-chip's test controller and change only while both resets are asserted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - ``mbist_en``
-   * - func
-     - 0
-     - 0
-     - 0
-   * - shift
-     - 1
-     - 1
-     - 0
-   * - mbist
-     - 0
-     - 0
-     - 1
-
-``scan_in[6:0]`` and ``scan_out[6:0]`` are the seven ``clk`` chains and
-``scan_in[7]`` and ``scan_out[7]`` the ``reg_clk`` chain. Their lengths are
-recorded with the layout run that stitched them. ``mbist_done`` and
-``mbist_fail`` are ``clk`` registers for the test controller, and the fail map
-is in the MBIST register.
-
-Pins
-----
-
-The north edge holds 441 pins on Metal4, evenly spread over the core width
-(5.04 um pitch for the present outline). From west to east they are the core
-request and core response groups, ``clk`` and ``rst_n``, and then the AXI
-write address, write data, write response, read address and read data
-groups. Within a group the signals follow the block's port list, and each bus
-runs from bit 0 at the west. The exact order is the list in
-``flow/pin_order.txt``, and the core's and L2's channel wiring must follow it.
-
-The west edge holds 96 pins on Metal3 at 4.2 um pitch, from the top of the
-core down: the register port and then the test pins.
-
-Every output is driven by a register or tied to a constant, and no path runs
-through the block from an input to an output. Inputs are timed with an
-sg13g2_buf_4 driver, outputs with 20 fF (core, register and test pins) and
-50 fF (AXI pins) of load.
+With ``test_mode`` at 1 the synchronizers are bypassed and both reset pins
+reach the flops directly. During scan shift they must therefore be held high.
 
 Power
 -----
@@ -149,18 +226,209 @@ on the 3.2 um TopMetal1 strap of that net centred at the given x. The lines
 are 20 um wide and 10 um apart, so they meet the kit's TM2.bR (5 um between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um),
 and they keep 5 um from the block's TopMetal2 fill on both sides. The file
-``flow/supply_lines.txt`` holds the same figures for the scripts.
+``flow/supply_lines.txt`` holds the same lines and corridor for the scripts.
 
 The block draws TopMetal2 fill over the rest of its area (8 um squares, 4 um
 apart, 41.8% of the outline), which meets the kit's TopMetal2 density rules
-on the block alone. The abstract obstructs TopMetal2 everywhere except the
-corridor, so no chip wire other than the two supply lines may cross the
-block on TopMetal2.
+on the block alone. No chip wire other than the two supply lines may cross
+the block on TopMetal2.
 
-The block's static drop, from its taps to its cells, is within 1.6% at the
-power of the back-to-back hit workload, which is 2% at 1.25 times that power.
-The block takes that whole share below its taps, so the chip grid's drop
-above the taps adds to it and must be budgeted at the chip level.
+The block's static drop, from its taps to its cells, is limited to 1.6% of
+the supply at the power of the back-to-back hit workload, which is the
+required 2% at 1.25 times that power. The block takes that whole budget below
+its taps. The drop of the chip's grid and lines above the taps is not part
+of it and adds to it, so the chip must budget its share above the taps
+within its own total. The routed layout of run R10 drops 0.89% on VDD and
+0.81% on VSS below the taps at the workload's power, so a chip that holds
+the sum to the same 1.6% keeps 0.71% for its grid and lines above the taps.
+
+Test
+----
+
+Modes
+~~~~~
+
+``test_mode``, ``scan_en`` and ``mbist_en`` are static. They are driven by the
+chip's test logic and change only while both resets are asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 0
+   * - mbist
+     - 0
+     - 0
+     - 1
+
+A scan capture cycle has ``test_mode`` at 1 and ``scan_en`` at 0, at the
+shift period. ``scan_en`` is also the test enable of every clock gate.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
+``clk`` flops and chain 7 the ``reg_clk`` flops. The chains are stitched by
+location in the layout, and the table gives them as the final layout's
+stitching report lists them. A new layout restitches them and writes its own
+report (``scan_chains.txt`` in the layout flow's reports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 12 13 10 8 25 25
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - First flop
+     - Last flop
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 918
+     - ``u_load_pipe.data_capture[64]``
+     - ``u_valid_lru.valid[63][1]``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 919
+     - ``u_valid_lru.valid[45][2]``
+     - ``u_valid_lru.valid[43][0]``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 918
+     - ``u_mbist.mismatch[2]``
+     - ``u_recovery.mbist_inject_map[10]``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 919
+     - ``u_reg_cdc.rdata_hold[23]``
+     - ``u_reg_cdc.cmd_state[0]``
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 918
+     - ``u_reg_cdc.rdata_hold[5]``
+     - ``u_recovery.cmd_rdata[7]``
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 919
+     - ``u_reg_cdc.cmd_wdata[14]``
+     - ``u_recovery.count_write[12]``
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 919
+     - ``u_core_port.request_address[27]``
+     - ``u_core_port.request_address[18]``
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``reg_clk``
+     - 121
+     - ``u_reg_cdc.reg_rdata[28]``
+     - ``u_reg_reset_sync.second_stage``
+
+The flops are named by their RTL register bits. In the netlist each instance
+has the flattened, escaped name of that bit with a suffix from synthesis, for
+example ``\u_load_pipe.data_capture[64]$_DFF_P_``. Each ``scan_in`` reaches
+its first flop through a buffer (``scan_in_buffer_0`` to ``scan_in_buffer_7``),
+and each ``scan_out`` is driven from its last flop through another
+(``scan_out_buffer_0`` to ``scan_out_buffer_7``).
+
+Every chain ends on a flop with a reset that is not a synchronizer's first
+stage, so ``scan_out`` is known from reset on and never carries a metastable
+value. A full load or unload takes as many shift cycles as the longest
+chain. The chains exist only in the netlist. In the RTL ``scan_in`` is not
+read and ``scan_out`` is driven 0, so a chip simulation of the RTL cannot
+shift.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller runs March C- on all twelve macros at once through their
+BIST ports, on ``clk``. The register port must be out of reset, with
+``reg_clk`` running, to read the fail map. The procedure is this:
+
+#. With both resets asserted, set the mbist mode (``mbist_en`` at 1) and run
+   both clocks at their functional periods.
+#. Release ``rst_n`` and ``reg_rst_n``. A run starts as the synchronized
+   ``rst_n`` ends, on the second rising edge of ``clk`` after the pin rises.
+   ``mbist_done`` is 0 while it runs.
+#. ``mbist_done`` rises 5,129 ``clk`` cycles after the run starts. Read
+   ``mbist_fail`` then, because it is set as soon as a read fails, before the
+   run ends.
+#. If ``mbist_fail`` is 1, read the fail map from the MBIST register.
+#. To leave, assert both resets, set ``mbist_en`` to 0 and release the
+   resets. ``rst_n`` clears the results.
+
+``mbist_fail`` at 1 means that at least one macro returned a value other than
+the one written to it in some read of the last run. Only the bits that the
+cache uses are compared (64 data bits, parity bits [7:0], and tag bits
+[22:0] and [54:32]). The core port is blocked in the mbist mode
+(``core_req_ready`` stays 0), so the block makes no AXI transfer.
+
+The MBIST register (address 0x09) holds the result. ``rst_n`` and the start
+of each run clear it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Bits
+     - Access
+     - Meaning
+   * - [0]
+     - R
+     - ``mbist_done``, also STATUS[0].
+   * - [1]
+     - R
+     - ``mbist_fail``, also STATUS[1].
+   * - [19:16]
+     - R
+     - Fail map of ``u_data0/u_macro`` to ``u_data3/u_macro``, lowest bit
+       first.
+   * - [23:20]
+     - R
+     - Fail map of ``u_parity0/u_macro`` to ``u_parity3/u_macro``.
+   * - [27:24]
+     - R
+     - Fail map of ``u_tag0/u_macro`` to ``u_tag3/u_macro``.
+   * - [0]
+     - W
+     - 1 starts a new run while ``mbist_en`` is 1.
+   * - [27:16]
+     - W
+     - Fault injection map of the run started by the same write, in the
+       order of the fail map.
+
+A rerun needs no reset. The write is acknowledged without waiting for the
+run, ``mbist_done`` falls as the run starts and rises at its end. A rerun
+with injection map M must end with ``mbist_fail`` at 1 and the fail map equal
+to M, which checks the compare path of each macro. ``rst_n`` during a run
+stops it, and the run starts again as the reset ends.
 
 Hand-off views
 --------------
@@ -180,12 +448,8 @@ the view script changes, and not when only their dates do.
      - The merged and filled layout, with the macros' GDS included. Its
        one top cell, ``vologda_l1d``, has the outline of the LEF.
    * - ``vologda_l1d.lef``
-     - The abstract (``CLASS BLOCK``): the outline, the 441 north pins on
-       Metal4 and the 96 west pins on Metal3, ``VDD`` and ``VSS`` as the
-       TopMetal1 straps, an obstruction over the whole outline on each
-       layer from Metal1 to TopMetal1, and one on TopMetal2 over the whole
-       outline except the supply corridor. The connected signal pins carry
-       their antenna areas.
+     - The abstract (``CLASS BLOCK``) described below. The connected signal
+       pins carry their antenna areas.
    * - ``vologda_l1d.v``
      - The final netlist, with the scan chains stitched and without supply
        connections. Fill, decap and antenna diode cells are left out.
@@ -201,38 +465,57 @@ the view script changes, and not when only their dates do.
      - The block constraints of each mode as timed on the final layout.
 
 The netlist, the SPEF and the models come from one routed database, so net
-and instance names agree between them. The chip reaches the supply pins from
-its TopMetal2 lines in the corridor, which the abstract leaves free, at the
-taps given under Power.
+and instance names agree between them.
+
+Abstract
+~~~~~~~~
+
+The abstract has the outline, the signal pins on their edges, and ``VDD``
+and ``VSS`` as the TopMetal1 straps. It obstructs the whole outline on every
+layer from Metal1 to TopMetal1, so the chip routes nothing over the block
+below TopMetal2. On TopMetal2 it obstructs the whole outline except the
+supply corridor, which is the only area that it leaves free. The chip places
+its two supply lines there and reaches the supply pins through the taps given
+under Power.
 
 Timing models
 ~~~~~~~~~~~~~
+
+The models cover the func mode alone, at the three corners: slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each model gives:
+
+* a setup and a hold arc at each clocked input
+* a late and an early clock-to-output arc at each clocked output (the early
+  arc is the group with an ``sdf_cond``)
+* the minimum period and pulse width of ``clk`` and ``reg_clk``
+* the clock insertion delay of both clocks (``min_clock_tree_path`` and
+  ``max_clock_tree_path``).
+
+The reset inputs have a setup arc from their bound and no hold arc. The
+constant AXI outputs, the three mode pins (held by case analysis) and the
+unread ``core_req_addr[2:0]`` have no arcs. Exceptions that end at a clock,
+which are the crossing bounds between ``clk`` and ``reg_clk``, are not carried
+into the models, and no port path crosses between the clocks.
+
+The shift and mbist modes have no model. The chip times them flat, without
+the model: it reads the block's netlist and SPEF in its place, with the
+kit's cell and SRAM Liberty at each corner, and applies the clocks, case
+values and exceptions of the block's file for that mode
+(``vologda_l1d_shift.sdc`` or ``vologda_l1d_mbist.sdc``).
 
 Each model is written in a separate session with only that corner's
 Liberty loaded, which is the standard cells and the three SRAM macros. With
 several corners loaded, the fast model takes figures of the slow corner, and
 a slow clock-to-output in the fast model would hide hold misses at the chip
 level. The SRAMs have no view at -40 C, so the fast model pairs the cells'
-1.32 V, -40 C view with the SRAMs' 1.32 V, -55 C view, as the layout flow
-does, and is named after the cells' corner.
+-40 C view with the SRAMs' 1.32 V, -55 C view, as the layout flow does, and
+is named after the cells' corner.
 
 The models are written from the func constraints with propagated clocks and
 the extracted parasitics. The ``set_driving_cell`` lines are taken out of
 the constraints first, because the model would count the driver into each
 input arc and the chip's driver would then be counted twice. The 5 %
 derates of the constraints are included in the arcs.
-
-Each model gives a setup and a hold arc at each clocked input, a late and an
-early clock-to-output arc at each clocked output (the early arc is the
-group with an ``sdf_cond``), the clock insertion delay of ``clk`` and
-``reg_clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
-minimum period and pulse width of both clocks. The chip's tree balances
-``clk`` at the block pin by the insertion delay of the model at each corner.
-The reset inputs have a setup arc from their bound and no hold arc. The
-constant AXI outputs, the three test mode pins under case analysis and the
-unread ``core_req_addr[2:0]`` have no arcs. Exceptions that end at a clock,
-which are the crossing bounds between ``clk`` and ``reg_clk``, are not carried
-into the models, and no port path crosses between the clocks.
 
 Parasitics
 ~~~~~~~~~~
@@ -287,6 +570,9 @@ unless the check reports the fault that the recipe names.
      - The fast model holds the slow corner's minimum period of ``clk``,
        which is what a model written with all three corners loaded shows.
 
+Simulation
+~~~~~~~~~~
+
 The SRAM views (LEF, GDS, Liberty and simulation models) are the kit's own,
 from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``, and are not part of the
 hand-off. A chip simulation of the netlist needs the kit's SRAM models with
@@ -294,7 +580,9 @@ hand-off. A chip simulation of the netlist needs the kit's SRAM models with
 
 ``make bist`` runs the memory BIST test of the testbench on the final netlist
 with the kit's cell and SRAM models, and passes only on the testbench's own
-pass line. ``make signoff`` runs it with the views.
+pass line. The test checks a first run, reruns with several injection maps
+and a run after ``rst_n``, each against its expected ``mbist_fail`` and fail
+map. ``make signoff`` runs it with the views.
 
 Software
 --------
