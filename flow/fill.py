@@ -6,13 +6,15 @@ import numpy
 # a share of its pitch where given, then the clearance to each drawn layer
 # that may stop one. On Metal2 to Metal4 small squares follow the large ones
 # on four grids shifted by half a pitch, which find the gaps between wires
-# that one grid straddles, and they keep the kit's 0.42 um from wires,
-# because the spine needs 25% of Metal2 in every 800 um window. For the same
-# reason the small Metal2 squares keep only 0.42 um from each other. Metal5
-# and TopMetal1 take one sparse pass, so the straps over the macros do not
-# take them past 60%. TopMetal2 fill stays out of the corridor of the chip's
-# supply lines, which already holds the fill's clearance to them. Activ fill keeps 0.42 um from Activ, 1.1 um from
-# contacts and poly and 1.0 um from wells and TRANS.
+# that one grid straddles. Fill keeps away from wires as far as the kit's
+# density windows allow: 0.6 um on Metal4, and the kit's 0.42 um on Metal2
+# and Metal3, whose 800 um windows over the spine would fall under 25% or
+# keep less than 1.5 points above it with more. For the same reason the small
+# Metal2 squares keep only 0.42 um from each other. Metal5 and TopMetal1 take
+# one sparse pass, so the straps over the macros do not take them past 60%.
+# TopMetal2 fill stays out of the corridor of the chip's supply lines, which
+# already holds the fill's clearance to them. Activ fill keeps 0.42 um from
+# Activ, 1.1 um from contacts and poly and 1.0 um from wells and TRANS.
 SHIFTS = ((0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5))
 SMALL = [(1.0, 1.0, 0.6, shift) for shift in SHIFTS]
 SMALL_CLOSE = [(1.0, 1.0, 0.42, shift) for shift in SHIFTS]
@@ -20,7 +22,7 @@ LAYERS = {
     "Metal1": ((8, 22), [(2.0, 5.0, 1.2), (1.0, 1.0, 0.8)], [((8, 0), 0.45), ((8, 2), 0.45)]),
     "Metal2": ((10, 22), [(3.0, 3.0, 0.6)] + SMALL_CLOSE, [((10, 0), 0.42), ((10, 2), 0.42)]),
     "Metal3": ((30, 22), [(3.0, 3.0, 0.6)] + SMALL, [((30, 0), 0.42), ((30, 2), 0.42)]),
-    "Metal4": ((50, 22), [(3.0, 3.0, 0.6)] + SMALL, [((50, 0), 0.42), ((50, 2), 0.42)]),
+    "Metal4": ((50, 22), [(3.0, 3.0, 0.6)] + SMALL, [((50, 0), 0.6), ((50, 2), 0.6)]),
     "Metal5": ((67, 22), [(3.0, 2.0, 1.0)], [((67, 0), 0.5), ((67, 2), 0.5)]),
     "TopMetal1": ((126, 22), [(10.0, 5.0, 3.0)], [((126, 0), 3.0), ((126, 2), 3.0)]),
     "TopMetal2": ((134, 22), [(8.0, 8.0, 4.0)], [((134, 0), 3.0), ((134, 2), 3.0), ((26, 0), 4.9)]),
