@@ -50,7 +50,7 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
 signoff: flow-final flow-routed-picture handoff handoff-cases
 	python3 scripts/power_taps.py --def $(FINAL_DEF) --lines flow/supply_lines.txt --out signoff/power_sources.toml
-	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases
+	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-cases
 	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck xcheck-cases
 	$(MAKE) bist bist-cases bist-synth BIST_NETLIST=$(FINAL_NETLIST)

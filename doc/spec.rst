@@ -844,6 +844,102 @@ Decap cells fill at least half of the empty row sites, before detailed
 routing, and filler cells the rest. Metal and active fill follow the kit's
 density rules.
 
+Fill capacitance
+~~~~~~~~~~~~~~~~
+
+Metal fill is drawn into the GDS alone, after the routed database is written,
+and the sign-off's extraction reads only the database. Fill shapes loaded
+into the database as fill leave its SPEF unchanged too (run R9, with the
+layout's 810,175 fill shapes as the DEF's fill section). Timing on the filled
+layout is therefore checked by the project's own ``make fill-timing``, which
+puts the fill shapes of the final GDS into a copy of the routed design as
+grounded metal, extracts both copies with the kit's rules and times every
+mode with each. Grounded fill gives a wire at least the capacitance that the
+same fill gives it floating, so the check bounds what the fill adds, for its
+real shapes.
+
+A bound per layer, from the fill's geometry alone, is far looser. It puts
+fill at its clearance on both sides of a wire over the whole length, the
+next layer below and above covered over the largest share of a line that its
+pattern allows, and farther layers as whole planes, and takes the largest
+rise over every context that the extraction rules give. In a routed area
+most wire sides face another wire, not fill, so no net reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes (um)
+     - Clearance to wires (um)
+     - Line coverage
+     - Bound (fF/um)
+   * - Metal1
+     - 2 x 5 at 1.2, then 1 x 1 at 0.8
+     - 0.45
+     - 0.81
+     - 0.068
+   * - Metal2
+     - 3 x 3 at 0.6, then 1 x 1 at 0.42
+     - 0.42
+     - 0.83
+     - 0.105
+   * - Metal3
+     - 3 x 3 at 0.6, then 1 x 1 at 0.6
+     - 0.42
+     - 0.83
+     - 0.109
+   * - Metal4
+     - 3 x 3 at 0.6, then 1 x 1 at 0.6
+     - 0.6
+     - 0.83
+     - 0.092
+   * - Metal5
+     - 3 x 2 at 1.0
+     - 0.50
+     - 0.75
+     - 0.102
+
+``make fill-timing-bound`` adds these figures to every net through the
+extraction rules (half to each side's ground entry) and times the modes in
+the same way. Setup at the slow corner and hold at the fast corner, run R11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, no fill (ns)
+     - Setup, layout's fill (ns)
+     - Setup, bound (ns)
+     - Hold, no fill (ns)
+     - Hold, layout's fill (ns)
+     - Hold, bound (ns)
+   * - func and mbist
+     - +0.813
+     - +0.804
+     - -1.385
+     - +0.118
+     - +0.121
+     - +0.103
+   * - shift
+     - +4.177
+     - +4.118
+     - +3.663
+     - +0.118
+     - +0.121
+     - +0.103
+
+The layout's fill adds 32.5 pF to the routed design's wires, at most
+0.064 fF/um on any net, against 360 pF under the bound. The bound fails on
+a write-data path to ``u_data0`` (``A_DIN[23]``) through sg13g2_inv_1 stages
+that each drive 0.6 mm to 0.8 mm of wire, and it is listed as a weakness of
+the estimate, not of the layout. The check extracts with the kit's nominal
+rules, while the sign-off times the slow corner with its maximum RC, so the
+check reads setup 0.18 ns better than the sign-off on the same layout (+0.813
+against +0.629 ns). It is the difference that the fill makes that carries
+over to the sign-off's figure. The fill is floating and never touches the supply
+grid, so the static drop analysis, which reads only the grid, holds for the
+filled layout as it stands.
+
 Power grid
 ----------
 

@@ -28,13 +28,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: flow-place flow-trial-route flow-picture floorplan-check floorplan-cases flow-ci flow-clean
 .PHONY: flow-cts flow-grt flow-route flow-final flow-routed-picture
-.PHONY: layout-check layout-cases clock-slew clock-slew-cases
+.PHONY: layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-bound fill-timing-cases
+
+# A stage's stamp is rewritten only when the content of its inputs changes,
+# so a stage is redone for a new input and not for a new date.
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+flow_stamp = mkdir -p $(FLOW_STAMPS) && sha256sum $(1) > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/place.sha256: $(SYNTH_NETLIST) FORCE
+	@$(call flow_stamp,$(SYNTH_NETLIST) $(FLOW_SDC_FILE) $(FLOW_SOURCES))
 
 # The stages through placement do not follow the hook scripts, so every build
 # starts again from the netlist. The checks after placement fail on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an open supply.
-$(FLOW_DEF) $(FLOW_NETLIST) &: $(SYNTH_NETLIST) $(FLOW_SDC_FILE) $(FLOW_SOURCES)
+$(FLOW_DEF) $(FLOW_NETLIST) &: $(FLOW_STAMPS)/place.sha256
 	rm -f $(FLOW_DEF) $(FLOW_NETLIST)
 	$(ORFS) clean_synth clean_floorplan clean_place
 	$(ORFS) place
@@ -71,21 +80,36 @@ flow-picture: $(FLOW_PICTURE)
 # Each stage after placement goes on from the database of the stage before
 # it. A change to a hook redoes its stage and the ones after it, and a change
 # to route.mk starts again from the clock tree.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_DEF) $(FLOW_DIR)/route.mk $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/tree_repair.tcl
+$(FLOW_STAMPS)/cts.sha256: $(FLOW_DEF) FORCE
+	@$(call flow_stamp,$(FLOW_DEF) $(FLOW_DIR)/route.mk $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/tree_repair.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	$(ORFS) do-4_1_cts do-4_cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/route_adjust.tcl $(FLOW_DIR)/route_final.tcl
+$(FLOW_STAMPS)/grt.sha256: $(FLOW_RESULTS)/4_cts.odb FORCE
+	@$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/route_adjust.tcl $(FLOW_DIR)/route_final.tcl)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha256
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/decap.tcl $(FLOW_ROOT)/tools/route_repair.tcl
+$(FLOW_STAMPS)/route.sha256: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	@$(call flow_stamp,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/decap.tcl $(FLOW_ROOT)/tools/route_repair.tcl)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha256
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_STAMPS)/finish.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
+	@$(call flow_stamp,$(FLOW_RESULTS)/5_route.odb)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha256
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(FLOW_STAMPS)/fill.sha256: $(FLOW_RESULTS)/6_final.gds FORCE
+	@$(call flow_stamp,$(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/fill.py $(FLOW_DIR)/supply_lines.txt)
 
 # Fill goes into the GDS alone, in the top cell, so the database keeps only
 # the routed design.
-$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/fill.py $(FLOW_DIR)/supply_lines.txt
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_STAMPS)/fill.sha256
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
 	$(KLAYOUT_EXE) -b -r $(FLOW_DIR)/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FINAL_GDS) \
 	  -rd lines=$(FLOW_DIR)/supply_lines.txt -rd report=$(FLOW_REPORTS)/fill.txt
@@ -134,6 +158,68 @@ clock-slew-cases: $(FINAL_DEF)
 	fi; \
 	echo "1 passed, 0 failed"
 
+# Fill goes into the GDS alone, and the extraction reads only the database.
+# So the fill shapes of the final GDS join a copy of the routed design as
+# grounded metal, which is the most that floating fill can add, and each mode
+# is timed with and without them. With FILL_GDS empty, every signal wire gets
+# the specification's per-layer bound on the fill's capacitance instead.
+FILL_WORK ?= $(FLOW_REPORTS)/fill_timing
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_CAPS ?=
+FILL_GDS ?= $(FINAL_GDS)
+FILL_TIMING = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  $(PICTURE_EXE) -no_init -exit $(FLOW_ROOT)/scripts/fill_timing.tcl
+FILL_PARASITICS = python3 $(FLOW_ROOT)/scripts/fill_parasitics.py --fill $(FLOW_DIR)/fill.py --rules $(RCX_RULES)
+FILLED_DEF = $(if $(FILL_GDS),$(FILL_WORK)/filled.def,$(FINAL_DEF))
+FILLED_RULES = $(if $(FILL_GDS),$(RCX_RULES),$(FILL_WORK)/fill.rules)
+
+fill-timing: $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(FILL_WORK)
+	$(FILL_PARASITICS) $(if $(FILL_CAPS),--caps $(FILL_CAPS)) \
+	  --out-rules $(FILL_WORK)/fill.rules --out-caps $(FILL_WORK)/fill_caps.txt
+	$(if $(FILL_GDS),$(FILL_PARASITICS) --gds $(FILL_GDS) --design $(FINAL_DEF) --out-design $(FILLED_DEF))
+	FILL_DEF=$(FINAL_DEF) FILL_RULES=$(RCX_RULES) FILL_SPEF=$(FILL_WORK)/plain.spef FILL_CORNER=slow \
+	  $(FILL_TIMING) > $(FILL_WORK)/plain.log & plain=$$!; \
+	FILL_DEF=$(FILLED_DEF) FILL_RULES=$(FILLED_RULES) FILL_SPEF=$(FILL_WORK)/filled.spef FILL_CORNER=slow \
+	  $(FILL_TIMING) > $(FILL_WORK)/filled.log && wait $$plain
+	$(FILL_PARASITICS) --design $(FINAL_DEF) --plain $(FILL_WORK)/plain.spef --filled $(FILL_WORK)/filled.spef \
+	  $(if $(FILL_GDS),,--caps $(FILL_WORK)/fill_caps.txt)
+	status=0; for mode in func shift mbist; do \
+	  runs=""; \
+	  for run in slow_plain slow_filled fast_plain fast_filled; do \
+	    FILL_DEF=$(FINAL_DEF) FILL_MODE=$$mode FILL_CORNER=$${run%_*} FILL_KIND=$${run#*_} \
+	      FILL_SPEF=$(FILL_WORK)/$${run#*_}.spef FILL_SDC_DIR=$(FLOW_ROOT)/constraints \
+	      FILL_PATHS=$(FILL_WORK)/$${mode}_$$run.rpt $(FILL_TIMING) > $(FILL_WORK)/$${mode}_$$run.log & \
+	    runs="$$runs $$!"; \
+	  done; \
+	  for run in $$runs; do wait $$run || status=1; done; \
+	  for run in slow_plain slow_filled fast_plain fast_filled; do \
+	    grep "^fill timing" $(FILL_WORK)/$${mode}_$$run.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# the per-layer bound, which assumes fill beside both sides of every wire
+fill-timing-bound: $(FINAL_DEF)
+	$(MAKE) fill-timing FILL_GDS= FILL_WORK=$(FILL_WORK)/bound
+
+# The case puts 1 fF/um of fill on every layer, which no path of the design
+# can carry, so the script must fail on it with a negative slack.
+fill-timing-cases: $(FINAL_DEF)
+	mkdir -p $(FILL_WORK)/case
+	$(FILL_PARASITICS) --caps $(FLOW_ROOT)/tests/cases/fill_timing/inflated.txt \
+	  --out-rules $(FILL_WORK)/case/fill.rules
+	FILL_DEF=$(FINAL_DEF) FILL_RULES=$(FILL_WORK)/case/fill.rules FILL_SPEF=$(FILL_WORK)/case/filled.spef \
+	  FILL_CORNER=slow $(FILL_TIMING) > $(FILL_WORK)/case/extract.log
+	FILL_DEF=$(FINAL_DEF) FILL_MODE=func FILL_CORNER=slow FILL_KIND=inflated FILL_SPEF=$(FILL_WORK)/case/filled.spef \
+	  FILL_SDC_DIR=$(FLOW_ROOT)/constraints FILL_PATHS=$(FILL_WORK)/case/func_slow.rpt $(FILL_TIMING) \
+	  > $(FILL_WORK)/case/func_slow.log; status=$$?; \
+	grep "^fill timing" $(FILL_WORK)/case/func_slow.log; \
+	if [ $$status -eq 0 ] || ! grep -q "worst slack -" $(FILL_WORK)/case/func_slow.log; then \
+	  echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "1 passed, 0 failed"
+
 flow-clean:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)
 	rm -f $(FLOW_DEF) $(FLOW_NETLIST) $(FLOW_PICTURE) $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PICTURE)
