@@ -166,6 +166,9 @@ def read_def(path):
                 continue
             layers = design["special"].setdefault(match.group(1), set())
             for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", match.group(2))[1:]:
+                # the grid builder's patches beside a narrow via stack are part of the via
+                if "SHAPE DRCFILL" in segment:
+                    continue
                 points = re.findall(r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\)", segment)
                 if len(points) >= 2:
                     layers.add(segment.split()[0])
