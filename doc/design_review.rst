@@ -99,7 +99,7 @@ run of the testbench, selected with ``+test=NAME``.
        beside the pins and unused bits tied locally.
      - Trial global route of the placed design, overflow and channel use in
        ``runs/``. The data channels carry about 265 nets, 72 over budget, so
-       this row is open. Every routed layout (R1 to R9) closed detailed
+       this row is open. Every routed layout (R1 to R11) closed detailed
        routing with no violation, so the two-way select inside the channel
        was not added at RTL freeze.
    * - 9
@@ -193,7 +193,7 @@ run of the testbench, selected with ``+test=NAME``.
      - medium
      - Back-to-back macros are 35 um apart, which leaves one row for spare
        cells between the 10 um halos. 130 groups on 13 columns then reach
-       every point within 145.4 um (run R9).
+       every point within 145.4 um (runs R9 to R11).
      - Spare-cell distance in the layout check (``make layout-check``) on the
        routed layout
    * - 18

@@ -238,7 +238,7 @@ the supply at the power of the back-to-back hit workload, which is the
 required 2% at 1.25 times that power. The block takes that whole budget below
 its taps. The drop of the chip's grid and lines above the taps is not part
 of it and adds to it, so the chip must budget its share above the taps
-within its own total. The routed layout of run R10 drops 0.89% on VDD and
+within its own total. The routed layout of run R11 drops 0.89% on VDD and
 0.81% on VSS below the taps at the workload's power, so a chip that holds
 the sum to the same 1.6% keeps 0.71% for its grid and lines above the taps.
 

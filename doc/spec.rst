@@ -833,8 +833,8 @@ Spare cells and decap
 Spare-cell groups stand on a grid of 13 columns across the core and rows in
 the south strip, both channels, both macro gaps and the north band, 130
 groups in all. Groups in a channel join the channel's fence and hold no flop,
-because clock buffers are kept out of fences. In the routed layout (run R9)
-the groups hold 2.53% of the cell area and the farthest point of the core
+because clock buffers are kept out of fences. In the routed layout (run R11)
+the groups hold 2.52% of the cell area and the farthest point of the core
 lies 145.4 um from one, inside the 150 um limit. A group is one
 sg13g2_dfrbpq_1, one sg13g2_mux2_1, one sg13g2_a21oi_1, one sg13g2_buf_2, two
 sg13g2_nand2_1, two sg13g2_nor2_1 and two sg13g2_inv_1 (125.2 um2), before the
@@ -933,10 +933,11 @@ The layout's fill adds 32.5 pF to the routed design's wires, at most
 a write-data path to ``u_data0`` (``A_DIN[23]``) through sg13g2_inv_1 stages
 that each drive 0.6 mm to 0.8 mm of wire, and it is listed as a weakness of
 the estimate, not of the layout. The check extracts with the kit's nominal
-rules, while the sign-off times the slow corner with its maximum RC, so the
-check reads setup 0.18 ns better than the sign-off on the same layout (+0.813
-against +0.629 ns). It is the difference that the fill makes that carries
-over to the sign-off's figure. The fill is floating and never touches the supply
+rules, while the sign-off times the slow corner with 1.12 times their
+capacitance, so the check reads setup 0.18 ns better than the sign-off on the
+same layout (+0.813 against +0.629 ns). It is the difference that the fill
+makes that carries over to the sign-off's figure. The fill is floating and
+never touches the supply
 grid, so the static drop analysis, which reads only the grid, holds for the
 filled layout as it stands.
 
@@ -1006,7 +1007,7 @@ The kit's rules TM2.c and TM2.d ask for a global TopMetal2 density between
 block therefore draws TopMetal2 fill in its own top cell, outside the
 corridor: squares 8 um wide at a 12 um pitch (4 um apart), within the fill
 rules TM2Fil.a and TM2Fil.b (at least 5 um wide and 3 um apart). With the
-corridor left free the fill covers 41.8% of the die (run R10). The fill is
+corridor left free the fill covers 41.8% of the die (runs R10 and R11). The fill is
 floating and never touches the grid. The abstract obstructs TopMetal2 over
 the whole outline except the corridor, so the chip routes nothing over the
 fill and reaches the taps through the corridor alone. The layout check

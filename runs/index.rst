@@ -221,8 +221,48 @@ router's count after detailed routing.
      - 0
      - 
      - r07_rtl_freeze
+   * - R10a
+     - R9, soft blockages at channel ends and parity corners
+     - global route
+     - +0.826 at global route
+     - 
+     - not judged
+     - 3
+     - 
+     - 
+     - r09_closure
+   * - R10b
+     - R10a, via stacks of two columns under TopMetal1
+     - global route
+     - +0.752 at global route
+     - 
+     - not judged
+     - 0
+     - 
+     - 
+     - r09_closure
+   * - R10
+     - R9, via stacks of two columns, TopMetal2 fill and the chip's lines
+     - filled GDS, sign-off of timing, drop and DRC
+     - +0.629
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 
+     - r09_closure
+   * - R11
+     - R10's database, Metal4 fill 0.6 um from wires
+     - filled GDS, whole sign-off
+     - +0.629
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 772,855
+     - r09_closure
 
-runs/signoff.csv holds the main figures of the whole sign-off run of R9. It
+runs/signoff.csv holds the main figures of the whole sign-off run of R11. It
 is written by ``signoff run signoff/vologda_l1d.toml --record`` and must not
 be edited. Each later whole run compares its figures with it.
 

@@ -76,7 +76,7 @@ and frees about 5 tracks of each layer under every strap.
      - soft blockages at channel ends and parity corners
      - 388,063 / 503,206
      - 1 / 3
-     -
+     - +0.826
    * - R10b
      - blockages and two-column via stacks
      - 421,173 / 538,691
@@ -98,3 +98,60 @@ detailed routing with no violation::
 Fewer cuts raise the grid's resistance a little. The sign-off's drop analysis
 of R10 reads 0.89% on VDD and 0.81% on VSS at the workload's power (R9: 0.63%
 and 0.62%), within the 1.6% limit.
+
+The sign-off's drc check of R10, with the first fill, found nothing: its only
+failing item was the pending row of TM2.c, under which nothing failed any
+more::
+
+    FAIL  drc          3 of 4 items passed, 4680 s
+            fail pending/rule/TM2.c: nothing fails under the pending row vologda_l1d:drc:rule/TM2.c: remove the row
+
+Timing on the filled layout
+---------------------------
+
+The sign-off extracts its parasitics from the layout database, while the fill
+is drawn into the GDS alone. A run settled whether the extraction would see
+fill placed in the database: R9's DEF with its 810,175 Metal1 to Metal5 fill
+shapes as a fill section loaded all of them, and its SPEF came out identical
+to the one without, but for the date line. So fill in the database would not
+be timed by the sign-off either, and the project's own check stands in
+(``make fill-timing``, described in the specification). It puts the final
+GDS's fill into a copy of the routed design as grounded metal, extracts both
+copies with the kit's rules and times every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R11
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - func and mbist, without fill
+     - +0.813
+     - +0.118
+   * - func and mbist, the layout's fill as grounded metal
+     - +0.804
+     - +0.121
+   * - shift, without fill
+     - +4.177
+     - +0.118
+   * - shift, the layout's fill as grounded metal
+     - +4.118
+     - +0.121
+   * - func and mbist, the per-layer bound on every net
+     - -1.385
+     - +0.103
+
+The fill adds 32.5 pF to the routed wires, at most 0.064 fF/um on any net
+(net9027). The per-layer bound of the specification, which puts fill at its
+clearance beside both sides of every wire, fails on the write-data path to
+``u_data0`` (``A_DIN[23]``), whose sg13g2_inv_1 stages each drive 0.6 mm to
+0.8 mm of wire. That figure belongs to the estimate, since most wire sides in
+a routed area face another wire, and the check with the real fill passes.
+The item stays in signoff/pending as a limit of the sign-off, with these
+figures.
+
+Metal4 fill now keeps 0.6 um from wires instead of the kit's 0.42 um (R11).
+Measured on R9 with the fill redrawn, Metal4's worst 800 um window keeps
+27.1% against the kit's 25% and its global density 41.1%. Metal2 and Metal3
+keep 0.42 um, because their worst windows would fall to 24.8% and 25.9% at
+0.6 um. R11 has R10's database and differs from it only in the fill.
