@@ -25,8 +25,9 @@ clean clone of commit 91b06f9, with an empty build folder, ended
 **SIGNOFF PASS** on `vologda_l1d`: 29 checks passed and none failed (frozen,
 rebuilt, levels, faults and record had nothing to judge), and every project
 check passed. The figures below come from that run and are recorded in
-runs/signoff.csv. The commits after 91b06f9 change documents and the
-placement check of the landing only. The release run of the sign-off
+runs/signoff.csv. The commits after 91b06f9 change documents, the tool
+notes, the placement check of the landing and the comment line that the
+power-tap script writes, and nothing that builds the layout. The release run of the sign-off
 (`--release`) on the same build is recorded in
 [runs/r10_release.rst](runs/r10_release.rst); it had not ended when
 this text was written.
