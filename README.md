@@ -27,10 +27,10 @@ rebuilt, levels, faults and record had nothing to judge), and every project
 check passed. The figures below come from that run and are recorded in
 runs/signoff.csv. The commits after 91b06f9 change documents, the tool
 notes, the placement check of the landing and the comment line that the
-power-tap script writes, and nothing that builds the layout. The release run of the sign-off
-(`--release`) on the same build is recorded in
-[runs/r10_release.rst](runs/r10_release.rst); it had not ended when
-this text was written.
+power-tap script writes, and nothing that builds the layout. The release run
+of the sign-off (`--release`) on the same build is recorded in
+[runs/r10_release.rst](runs/r10_release.rst); it had not ended when this
+text was written.
 
 One item stands in signoff/pending, and the design is not signed off on it:
 timing with the metal fill. The fill is drawn into the GDS alone, and the
@@ -56,7 +56,7 @@ cells.
 | Die area | 3,252,000 to 3,254,000 um2 | 3,252,929 um2 | sign-off R11 |
 | Starting and final utilization | 53% | 52.97%, 56.77% | R11 |
 | Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.629 ns, worst hold +0.116 ns | sign-off R11 |
-| Timing with the metal fill | no negative slack | setup +0.804 ns, hold +0.121 ns | R11, own check |
+| Timing with the metal fill (own extraction at nominal RC) | no negative slack | the fill moves setup from +0.813 to +0.804 ns and hold from +0.118 to +0.121 ns | R11, own check |
 | Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R11 |
 | Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R11 |
 | Clock-domain crossings | listed schemes | pass, 79 crossings | sign-off R11 |
