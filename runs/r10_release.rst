@@ -139,7 +139,20 @@ row say.
 Release run
 -----------
 
-``signoff run signoff/vologda_l1d.toml --release`` started on the same build
-as soon as the whole run had written runs/signoff.csv, since a release run
-compares its figures with that record. It had not ended when this record was
-written.
+``signoff run signoff/vologda_l1d.toml --release -j 14`` ran on the same
+build once the whole run had written runs/signoff.csv, since a release run
+compares its figures with that record (a release run may not write it
+itself). It took 42 minutes::
+
+    PASS  drc          3 of 3 items passed, 2022 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vologda_l1d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure came out equal to the whole run's. The release's DRC
+leaves out the kit's extra rules for a design of this size, so they were
+judged only in the whole run before it, which ran them and passed. The
+report of the release run gives ``"release": true`` and no check left
+unrun.

@@ -28,9 +28,11 @@ check passed. The figures below come from that run and are recorded in
 runs/signoff.csv. The commits after 91b06f9 change documents, the tool
 notes, the placement check of the landing and the comment line that the
 power-tap script writes, and nothing that builds the layout. The release run
-of the sign-off (`--release`) on the same build is recorded in
-[runs/r10_release.rst](runs/r10_release.rst); it had not ended when this
-text was written.
+of the sign-off (`--release`) on the same build then also ended **SIGNOFF
+PASS**: 30 checks passed, its figures equal the record, and nothing was
+open to it. It left out the kit's extra DRC rules, which a release of over
+10,000 cells skips, and which the whole run before it had passed. Both runs
+are recorded in [runs/r10_release.rst](runs/r10_release.rst).
 
 One item stands in signoff/pending, and the design is not signed off on it:
 timing with the metal fill. The fill is drawn into the GDS alone, and the
