@@ -173,7 +173,7 @@ router's count after detailed routing.
      - r06_first_full_pass
    * - R8
      - same, chains end on reset flops
-     - filled GDS, whole sign-off and release run
+     - filled GDS, whole sign-off
      - +0.081
      - 0
      - +0.066
@@ -183,7 +183,7 @@ router's count after detailed routing.
      - r07_rtl_freeze
    * - R9
      - same, repair after routing
-     - filled GDS, whole sign-off and release run
+     - filled GDS, whole sign-off
      - +0.525
      - 0
      - +0.105
