@@ -33,6 +33,13 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk reg_clk}]
 
+# slew limits
+# Data pins are held to the memories' own input limit, and clock pins to the
+# limit that keeps clock edges at the typical corner under 0.15 ns. The
+# specification derives both.
+set_max_transition 0.6 -data_path [get_clocks {clk reg_clk}]
+set_max_transition 0.2 -clock_path [get_clocks {clk reg_clk}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
