@@ -80,5 +80,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
+# repair of slew, load and wire length before the tree
+# Repair keeps a fifth of each slew limit in hand for the routed wires. No
+# wire is longer than the smallest buffer drives within the data-path limit
+# at the slow corner.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+export MAX_WIRE_LENGTH = 800
+
 # clock tree, routing and finishing
 include $(FLOW_SCRIPTS)/route.mk
