@@ -48,6 +48,11 @@ early: place
 # project's own checks on it, then every check of the sign-off command
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
+# The clock-tree and hold-cell checks read the sign-off's own extraction of
+# each corner, which the flow's single SPEF underestimates at the slow corner.
+SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+  FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(SIGNOFF_OUT))/vologda_l1d/parasitics/$(corner).spef)
+
 signoff: flow-final flow-routed-picture handoff handoff-cases
 	python3 scripts/power_taps.py --def $(FINAL_DEF) --lines flow/supply_lines.txt --out signoff/power_sources.toml
 	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-cases
@@ -58,6 +63,7 @@ signoff: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) pin-check-netlist PIN_NETLIST=$(SYNTH_NETLIST)
 	$(MAKE) pin-check-netlist PIN_NETLIST=$(FINAL_NETLIST)
 	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/vologda_l1d
+	$(MAKE) clock-tree clock-tree-cases hold-cost hold-cost-cases $(SIGNOFF_PARASITICS)
 
 # the landing checks
 test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases

@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: flow-place flow-trial-route flow-picture floorplan-check floorplan-cases flow-ci flow-clean
 .PHONY: flow-cts flow-grt flow-route flow-final flow-routed-picture
-.PHONY: layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-bound fill-timing-cases
+.PHONY: layout-check layout-cases clock-slew clock-slew-cases clock-tree clock-tree-cases hold-cost hold-cost-cases fill-timing fill-timing-bound fill-timing-cases
 
 # A stage's stamp is rewritten only when the content of its inputs changes,
 # so a stage is redone for a new input and not for a new date.
@@ -155,6 +155,73 @@ clock-slew-cases: $(FINAL_DEF)
 	  > $(FLOW_REPORTS)/clock_slew_case.txt; status=$$?; \
 	grep "^clock slew" $(FLOW_REPORTS)/clock_slew_case.txt; \
 	if [ $$status -eq 0 ] || ! grep -q "[1-9][0-9]* over$$" $(FLOW_REPORTS)/clock_slew_case.txt; then \
+	  echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "1 passed, 0 failed"
+
+# The flow extracts one SPEF, which every corner reads unless a corner is
+# given its own.
+FINAL_SPEF_slow ?= $(FINAL_SPEF)
+FINAL_SPEF_typ ?= $(FINAL_SPEF)
+FINAL_SPEF_fast ?= $(FINAL_SPEF)
+
+# the specification's clock-tree targets per corner, in ns
+CLOCK_INSERTION_TARGET ?= slow 1.85 typ 1.20 fast 0.85
+CLOCK_SKEW_TARGET ?= slow 0.20 typ 0.15 fast 0.10
+CLOCK_MACRO_OFFSET_TARGET ?= slow 0.10 typ 0.08 fast 0.06
+CLOCK_TREE_WORK ?= $(FLOW_REPORTS)/clock_tree
+CLOCK_TREE = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) CLOCK_MODE=func \
+  CLOCK_SDC_DIR=$(FLOW_ROOT)/constraints $(PICTURE_EXE) -no_init -threads 2 -exit $(FLOW_ROOT)/scripts/clock_tree.tcl
+
+# Only func is measured. Shift opens every clock gate, which moved no
+# arrival of release 1.0 at any corner.
+clock-tree: $(FINAL_DEF)
+	mkdir -p $(CLOCK_TREE_WORK)
+	status=0; \
+	$(foreach corner,slow typ fast,CLOCK_CORNER=$(corner) CLOCK_SPEF=$(FINAL_SPEF_$(corner)) \
+	  CLOCK_INSERTION_TARGET="$(CLOCK_INSERTION_TARGET)" CLOCK_SKEW_TARGET="$(CLOCK_SKEW_TARGET)" \
+	  CLOCK_MACRO_OFFSET_TARGET="$(CLOCK_MACRO_OFFSET_TARGET)" \
+	  $(CLOCK_TREE) > $(CLOCK_TREE_WORK)/$(corner).log || status=1; \
+	  grep "^clock tree" $(CLOCK_TREE_WORK)/$(corner).log || status=1;) \
+	exit $$status
+
+# The case sets targets that the tree cannot meet, so the script must fail
+# and name every figure that its expect line lists.
+CLOCK_TREE_CASE := $(FLOW_ROOT)/tests/cases/clock_tree/targets.env
+
+clock-tree-cases: $(FINAL_DEF)
+	mkdir -p $(CLOCK_TREE_WORK)
+	set -a; . $(CLOCK_TREE_CASE); set +a; \
+	CLOCK_CORNER=slow CLOCK_SPEF=$(FINAL_SPEF_slow) $(CLOCK_TREE) > $(CLOCK_TREE_WORK)/case.log; status=$$?; \
+	grep "^clock tree" $(CLOCK_TREE_WORK)/case.log; \
+	expect=$$(sed -n 's/^# expect: //p' $(CLOCK_TREE_CASE)); \
+	if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -qF "fail on $$expect" $(CLOCK_TREE_WORK)/case.log; then \
+	  echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "1 passed, 0 failed"
+
+# setup slack aim through hold cells, in ns, as the flow's hold repair keeps it
+HOLD_SETUP_AIM ?= $(shell sed -n 's/^export HOLD_SETUP_AIM = //p' $(FLOW_DIR)/route.mk)
+HOLD_COST_WORK ?= $(FLOW_REPORTS)/hold_cost
+HOLD_COST = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(FINAL_SPEF_slow) \
+  HOLD_SDC_DIR=$(FLOW_ROOT)/constraints $(PICTURE_EXE) -no_init -threads 2 -exit $(FLOW_ROOT)/scripts/hold_cost.tcl
+
+hold-cost: $(FINAL_DEF)
+	mkdir -p $(HOLD_COST_WORK)
+	status=0; for mode in func shift mbist; do \
+	  HOLD_MODE=$$mode HOLD_SETUP_AIM="$(HOLD_SETUP_AIM)" $(HOLD_COST) > $(HOLD_COST_WORK)/$$mode.log || status=1; \
+	  grep "^hold cost" $(HOLD_COST_WORK)/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# The case aims above the worst setup slack through any hold cell, so the
+# script must fail and name that cell.
+hold-cost-cases: $(FINAL_DEF)
+	mkdir -p $(HOLD_COST_WORK)
+	HOLD_MODE=func HOLD_SETUP_AIM="$$(cat $(FLOW_ROOT)/tests/cases/hold_cost/aim.txt)" $(HOLD_COST) \
+	  > $(HOLD_COST_WORK)/case.log; status=$$?; \
+	grep "^hold cost" $(HOLD_COST_WORK)/case.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^hold cost: func below the aim, hold" $(HOLD_COST_WORK)/case.log; then \
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi; \
 	echo "1 passed, 0 failed"
