@@ -32,6 +32,7 @@ help:
 	@echo "make handoff    hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check"
 	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make mutant-proof proof that mutant 19 (hit_way without reset) is equivalent (outside CI)"
 
 # function checks on the RTL and the testbench, with coverage from RTL freeze on
 function:

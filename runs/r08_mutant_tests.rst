@@ -92,11 +92,80 @@ drain_hit_way and write_event_way do differ from the RTL while their flags
 are low, which is why the mutant is not simply equivalent at the store
 buffer's outputs.
 
-A miter of the store buffer against its mutant, comparing drain_hit_way,
-clear_way and write_event_way only under their flags and every other output
-in every cycle, was proved from the reset state by ABC's pdr in 11 s.
-Compared without its flag, drain_hit_way differed five cycles in. The miter
-was built outside the project and is not kept.
+A miter of the store buffer against its mutant, which compares
+drain_hit_way, clear_way and write_event_way only under their flags and
+every other output at every step, proves the mutant equivalent from reset.
+
+Proof of mutant 19
+~~~~~~~~~~~~~~~~~~
+
+``make mutant-proof`` runs the proof. It is not part of CI, and its work
+folder is ``MUTANT_PROOF_DIR`` (build/mutant_proof by default). The mutant
+is made at run time from a copy of rtl/l1d_store_buffer.sv by the recipe
+tests/cases/mutants/l1d_store_buffer.hit_way_unreset.sed, which deletes
+``hit_way[i] <= '0`` from the reset branch of the entry-flag block (line
+342), so no entry's hit_way is reset. The copy is renamed
+l1d_store_buffer_mutant, and the miter tests/mutants/hit_way_miter.sv holds
+it beside the RTL's store buffer.
+
+Both copies get the same free inputs, scan_en included, so the proof also
+covers input sequences that the rest of the block never makes. rst_n is
+asserted through the first rising edge of clk and is free after it, because
+a reset in mid-traffic is where a hit_way without reset keeps an old way.
+The outputs are compared as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Compared
+   * - drain_hit_way
+     - while drain_hit_valid is set
+   * - clear_way
+     - while clear_valid is set
+   * - write_event_way
+     - while write_event_way_valid is set
+   * - the other 22 outputs
+     - at every step
+
+The entry registers sit behind clock gates, so the proof runs on a global
+clock with two steps to a clk period (tests/mutants/proof_clock.v). The
+kit's model of the clock-gate cell is built on a primitive that the proof's
+front end cannot read, and tests/mutants/sg13g2_slgcp_1.sv models the same
+latch and gate. Registers without a reset start at zero in both copies, and
+the mutant's hit_way starts at any value. Unknown values that the front end
+leaves in branches that are never taken are set to zero in both copies. The
+engine is ABC's pdr in mode prove, after a register correspondence
+(``&scorr``) that merges the registers the two copies share.
+Counterexamples are replayed with z3.
+
+A second task, flagless, compares drain_hit_way at every step. The target
+passes only if the proof ends in PASS and the flagless task in FAIL on
+drain_hit_way alone, and an undecided proof, or one past the limit of
+3,600 s, fails it. A recipe that changes nothing fails it too. The run of the
+final files, on two threads::
+
+    SBY 21:09:14 [hit_way_prove] summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:57 (177)
+    SBY 21:09:14 [hit_way_prove] DONE (PASS, rc=0)
+    SBY 21:06:47 [hit_way_flagless] summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:30 (30)
+    SBY 21:06:47 [hit_way_flagless] summary:   failed assertion hit_way_miter.drain_hit_way at hit_way_miter.sv:175.7-175.78 step 3
+    SBY 21:06:47 [hit_way_flagless] DONE (FAIL, rc=2)
+    prove: PASS, flagless: FAIL
+    MUTANT PROOF PASS
+
+Step 3 is the second rising edge of clk, the first after reset. There the
+mutant's drain_hit_way takes the hit_way of entry 1, which no reset has
+cleared, while drain_hit_valid is low. The time of the proof varies between
+runs of the same miter: 141 s, 177 s and 614 s in three runs. With the
+recipe replaced by one that deletes the reset of hit_valid instead, the
+proof fails on clear_valid at step 5.
+
+The sign-off's mutant changes the netlist rather than the RTL. Its mutated
+netlist ties off the reset of one flop, hit_way of entry 4, which then keeps
+loading its next value during reset. The recipe takes the reset off every
+entry, and in the RTL an entry without reset holds its value while rst_n is
+low. The two forms differ only in a store allocated while rst_n is low, and
+the target proves the recipe's form.
 
 Results
 -------

@@ -157,5 +157,34 @@ pin-check-cases:
 	done; \
 	if [ $$blind = 0 ]; then echo "PIN CHECK CASES PASS"; else echo "PIN CHECK CASES FAIL"; exit 1; fi
 
+# mutant 19 of the sign-off (hit_way without reset) against the store buffer,
+# outside CI. The miter must prove, and must fail with drain_hit_way compared
+# without its flag.
+MUTANT_PROOF_DIR ?= build/mutant_proof
+MUTANT_RECIPE := tests/cases/mutants/l1d_store_buffer.hit_way_unreset.sed
+MUTANT_SBY_JOBS ?= 2
+
+mutant-proof:
+	rm -rf $(MUTANT_PROOF_DIR)/hit_way_prove $(MUTANT_PROOF_DIR)/hit_way_flagless
+	mkdir -p $(MUTANT_PROOF_DIR)
+	cp rtl/l1d_pkg.sv rtl/l1d_clock_gate.sv rtl/l1d_store_buffer.sv tests/mutants/* $(MUTANT_PROOF_DIR)/
+	sed -f $(MUTANT_RECIPE) rtl/l1d_store_buffer.sv > $(MUTANT_PROOF_DIR)/mutant.sv
+	@if cmp -s $(MUTANT_PROOF_DIR)/mutant.sv rtl/l1d_store_buffer.sv; then \
+	  echo "$(MUTANT_RECIPE): the recipe changes nothing"; echo "MUTANT PROOF FAIL"; exit 1; fi
+	sed 's/^module l1d_store_buffer$$/module l1d_store_buffer_mutant/' $(MUTANT_PROOF_DIR)/mutant.sv \
+	  > $(MUTANT_PROOF_DIR)/l1d_store_buffer_mutant.sv
+	@cd $(MUTANT_PROOF_DIR) && { sby -j $(MUTANT_SBY_JOBS) -f hit_way.sby prove flagless > sby.log 2>&1; true; }
+	@prove=$$(cut -d' ' -f1 $(MUTANT_PROOF_DIR)/hit_way_prove/status 2>/dev/null); \
+	flagless=$$(cut -d' ' -f1 $(MUTANT_PROOF_DIR)/hit_way_flagless/status 2>/dev/null); \
+	failed=$$(grep -o 'failed assertion [^ ]*' $(MUTANT_PROOF_DIR)/hit_way_flagless/logfile.txt 2>/dev/null | sort -u); \
+	grep -h -e 'summary: Elapsed clock' -e 'failed assertion' -e 'DONE' \
+	  $(MUTANT_PROOF_DIR)/hit_way_prove/logfile.txt $(MUTANT_PROOF_DIR)/hit_way_flagless/logfile.txt; \
+	echo "prove: $${prove:-no status}, flagless: $${flagless:-no status}"; \
+	if [ "$$prove" = PASS ] && [ "$$flagless" = FAIL ] && [ "$$failed" = "failed assertion hit_way_miter.drain_hit_way" ]; then \
+	  echo "MUTANT PROOF PASS"; \
+	else \
+	  echo "MUTANT PROOF FAIL, see $(MUTANT_PROOF_DIR)/sby.log"; exit 1; \
+	fi
+
 .PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases bist bist-synth bist-cases \
-  pin-check pin-check-netlist pin-check-cases
+  pin-check pin-check-netlist pin-check-cases mutant-proof
