@@ -6,6 +6,9 @@ saw only the requirements and the plan. They worked concrete cases through it
 and reported only faults they could show. Rows 1 to 11 are that review. Rows
 12 to 15 are cases from a second reading of the plan, rows 16 and 17 were
 found while the specification was written, and row 18 by the protocol models.
+Rows 19 to 24 are the review of release 1.1's change to the clock tree, the
+slew limits and hold repair, by a reader who saw only the requirements and
+the changed sections of the plan.
 Each row's fix is in the specification. In the last column, ``test=NAME`` is a
 run of the testbench, selected with ``+test=NAME``.
 
@@ -118,8 +121,10 @@ run of the testbench, selected with ``+test=NAME``.
      - Strap offsets are set for each macro, and the grid script stops when a
        supply band is not crossed.
      - The flow's check that every macro supply pin has a via to its
-       strap, and the sign-off grid check. The drop analysis is not run
-       yet.
+       strap, the sign-off grid check, and the sign-off's static drop
+       analysis (ir check) in the whole runs of R9 and R11: 0.63% on VDD
+       and 0.62% on VSS in R9, 0.89% and 0.81% in R11, against a limit of
+       1.6%.
    * - 11
      - 6.56 ns times 1.05, plus 0.25 ns uncertainty and 0.3 ns setup, leaves
        0.8 ns of the 8.333 ns macro read cycle, not 1.0 ns.
@@ -127,7 +132,11 @@ run of the testbench, selected with ``+test=NAME``.
      - Figure corrected. Capture registers sit beside the pins, and the
        macro clock pins are balanced with them.
      - Placed timing of the macro read paths (0.99 ns of slack on the data
-       macros). Routed timing is not run yet.
+       macros), and the sign-off's routed timing (slack check on extracted
+       parasitics, every mode and corner) in the whole runs of R9 and R11,
+       with a worst setup slack of +0.525 ns and +0.629 ns. The run records
+       give no routed slack for the read paths alone, so they are covered
+       only by that worst figure.
    * - 12
      - All fill buffers are busy. Load A of word X misses and parks without a
        buffer. A younger store B to X finds no pending fill, gets no hold flag
@@ -211,3 +220,75 @@ run of the testbench, selected with ``+test=NAME``.
        ``test=parity`` (stuck-tag cases with two and three loads, a store and
        loads joining each refetch; every load answers within two fills),
        ``test=cases`` (the models' scenarios)
+   * - 19
+     - The data-path limit of 0.6 ns was taken as the memories' own limit,
+       but the memories' Liberty limits are 0.595 ns at the slow corner and
+       0.476 and 0.381 ns at the typical and fast ones, and they measure an
+       edge between 30% and 70% of the swing where the cells use 20% and
+       80%. An 800 um net from an sg13g2_buf_2 reaches about 0.48 ns in the
+       cells' measure, about 0.64 ns in the memory's.
+     - high
+     - The specification no longer calls 0.6 ns the memories' limit at every
+       corner. Each memory pin stays held to its own Liberty limit at every
+       corner by the sign-off's electrical check. In R12 the slowest memory
+       input edge is 0.345 ns at the slow corner, 0.460 ns in the memory's
+       measure.
+     - Sign-off electrical check of R12, every mode and corner; the memory
+       pin edges in runs/r11_release_1_1.rst
+   * - 20
+     - Hold at a memory input was argued at the fast corner only. The
+       memories ask about 0.85 to 1.0 ns of hold at the slow corner, about
+       2.9 times their fast figure, while a wire-heavy path only doubles,
+       so a path with 0.03 ns at the fast corner can miss by 0.15 ns at the
+       slow one, and the routed repair keeps only 0.05 ns.
+     - medium
+     - Every hold repair runs with the slow and fast corners loaded
+       together, and the sign-off checks hold at all three corners. The
+       specification now says so and gives the memory hold figures and the
+       routed repair's own margin.
+     - Sign-off slack check of R12: hold +0.287 ns at the slow corner,
+       +0.157 ns typical, +0.080 ns fast
+   * - 21
+     - The insertion target of 1.85 ns at the slow corner was derived from
+       nine cells, while the plan puts the deepest sinks ten or eleven cells
+       below the pin, which at 0.18 to 0.22 ns a stage gives 2.05 ns or
+       more.
+     - low
+     - The derivation now counts ten cells of 0.15 to 0.2 ns. The targets
+       stand, because the built tree's deepest sink arrives at 1.787 ns.
+     - ``make clock-tree`` on R12 at every corner
+   * - 22
+     - A clock gate is a size-1 cell. Driving four sg13g2_buf_8 inputs and
+       40 um of wire (38 fF), its output edge is 0.252 ns at the slow corner,
+       over the clock-path limit, and the plan names no check of clock-pin
+       slew of its own.
+     - medium
+     - ``make clock-slew`` reads the slew at every clock-network pin,
+       gate outputs included, in every mode at every corner, and fails
+       over the clock-path limit. The specification's Clocking section now
+       names it.
+     - ``make clock-slew`` on R12: worst 0.150 ns at the slow corner
+   * - 23
+     - Before routing, the builder times the trunk with the kit's average
+       clock wire (2.49 ohm/um) and not the double-width Metal4 it is routed
+       on: the 1.3 mm net from the root to the east column's repeater reads
+       0.36 ns of wire delay against about 0.05 ns routed. The columns'
+       macro clocks can then shift by about 0.085 ns against their driving
+       registers once routed, over the fast corner's offset target of
+       0.06 ns.
+     - low
+     - No change in this release. Before routing, the layout prices clock
+       trunk nets by the layers that they will be routed on, not by the
+       average clock wire, so the case's 0.36 ns does not arise as stated.
+       Whether the estimate takes the double width is not known, and the
+       targets are judged on the final layout only.
+     - ``make clock-tree`` on R12: largest macro offset 0.065 ns at the slow
+       corner and 0.034 ns at the fast one
+   * - 24
+     - The budget of the macro inputs (L1) left out the derate on the
+       unshared clock tree, the allowed clock offset and the data derate:
+       about 6.3 ns remain, not 6.8 ns.
+     - low
+     - Figure corrected.
+     - Sign-off slack check of R12: R11's worst address path now has
+       +3.63 ns

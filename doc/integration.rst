@@ -161,6 +161,16 @@ clock at the block's port registers, the chip's tree must balance ``clk`` at
 the block pin against the core's and L2's registers by the block's clock
 insertion delay, which the timing model gives at each corner.
 
+Inside the block, ``clk`` runs from the pin through a trunk of
+sg13g2_buf_16 cells to one tap for each half of the north band, the spine
+and each macro column. On the final layout (run R12) its physical insertion
+delay at the register and macro clock pins is 1.59 to 1.79 ns at the slow
+corner, 1.03 to 1.15 ns at the typical and 0.71 to 0.80 ns at the fast one.
+``reg_clk`` reaches its registers in 0.44, 0.28 and 0.19 ns. The block's
+constraints hold data-path transitions to 0.6 ns and clock-path transitions
+to 0.2 ns in every mode, and the chip's driver at each input must stay
+within the same limits at the pin.
+
 Resets
 ------
 

@@ -833,9 +833,9 @@ Spare cells and decap
 Spare-cell groups stand on a grid of 13 columns across the core and rows in
 the south strip, both channels, both macro gaps and the north band, 130
 groups in all. Groups in a channel join the channel's fence and hold no flop,
-because clock buffers are kept out of fences. In the routed layout (run R11)
-the groups hold 2.52% of the cell area and the farthest point of the core
-lies 145.4 um from one, inside the 150 um limit. A group is one
+because clock buffers are kept out of fences. In the routed layout (run R12)
+the groups hold 2.49% of the cell area and the farthest point of the core
+lies 146.5 um from one, inside the 150 um limit. A group is one
 sg13g2_dfrbpq_1, one sg13g2_mux2_1, one sg13g2_a21oi_1, one sg13g2_buf_2, two
 sg13g2_nand2_1, two sg13g2_nor2_1 and two sg13g2_inv_1 (125.2 um2), before the
 spare margin of 1.25 that the flow applies to reach 2% after timing repair.
@@ -850,7 +850,8 @@ Fill capacitance
 Metal fill is drawn into the GDS alone, after the routed database is written,
 and the sign-off's extraction reads only the database. Fill shapes loaded
 into the database as fill leave its SPEF unchanged too (run R9, with the
-layout's 810,175 fill shapes as the DEF's fill section). Timing on the filled
+layout's 810,175 fill shapes as the DEF's fill section, and run R12, with
+829,317, on the sign-off's version 1.6d). Timing on the filled
 layout is therefore checked by the project's own ``make fill-timing``, which
 puts the fill shapes of the final GDS into a copy of the routed design as
 grounded metal, extracts both copies with the kit's rules and times every
@@ -901,7 +902,7 @@ most wire sides face another wire, not fill, so no net reaches it.
 
 ``make fill-timing-bound`` adds these figures to every net through the
 extraction rules (half to each side's ground entry) and times the modes in
-the same way. Setup at the slow corner and hold at the fast corner, run R11:
+the same way. Setup at the slow corner and hold at the fast corner, run R12:
 
 .. list-table::
    :header-rows: 1
@@ -914,32 +915,37 @@ the same way. Setup at the slow corner and hold at the fast corner, run R11:
      - Hold, layout's fill (ns)
      - Hold, bound (ns)
    * - func and mbist
-     - +0.813
-     - +0.804
-     - -1.385
-     - +0.118
-     - +0.121
-     - +0.103
+     - +0.914
+     - +0.927
+     - -0.357
+     - +0.082
+     - +0.083
+     - +0.060
    * - shift
-     - +4.177
-     - +4.118
-     - +3.663
-     - +0.118
-     - +0.121
-     - +0.103
+     - +4.849
+     - +4.774
+     - +4.332
+     - +0.082
+     - +0.083
+     - +0.060
 
-The layout's fill adds 32.5 pF to the routed design's wires, at most
-0.064 fF/um on any net, against 360 pF under the bound. The bound fails on
-a write-data path to ``u_data0`` (``A_DIN[23]``) through sg13g2_inv_1 stages
-that each drive 0.6 mm to 0.8 mm of wire, and it is listed as a weakness of
-the estimate, not of the layout. The check extracts with the kit's nominal
-rules, while the sign-off times the slow corner with 1.12 times their
-capacitance, so the check reads setup 0.18 ns better than the sign-off on the
-same layout (+0.813 against +0.629 ns). It is the difference that the fill
-makes that carries over to the sign-off's figure. The fill is floating and
-never touches the supply
-grid, so the static drop analysis, which reads only the grid, holds for the
-filled layout as it stands.
+The layout's fill adds 31.6 pF to the routed design's wires, at most 0.062
+fF/um on any net, against 358 pF under the bound. Grounded fill also loads the
+clock wires. On the read paths of the data macros, which are the worst, it
+delays the capture registers' clock a little more than the macro's, so setup
+reads 0.013 ns better with the fill. The bound fails on the load-hit path from
+``u_load_pipe.l3_address[20]`` to ``u_load_pipe.rsp_rdata[37]``, the tag
+compare, way select and merge of L3, whose 27 cells and their wires between
+the north band and the spine all take the bound's fill on both sides. It is
+listed as a weakness of the estimate, not of the layout (in R11 the bound
+failed by 1.385 ns on a write-data path through sg13g2_inv_1 stages). The
+check extracts with the kit's nominal rules, while the sign-off times the slow
+corner with 1.12 times their capacitance, and on R12 both read almost the same
+worst setup slack (+0.914 against +0.911 ns), because the worst path, a macro
+read, carries almost no wire. It is the difference that the fill makes that
+carries over to the sign-off's figure. The fill is floating and never touches
+the supply grid, so the static drop analysis, which reads only the grid, holds
+for the filled layout as it stands.
 
 Power grid
 ----------
@@ -1034,14 +1040,112 @@ sign-off drop analysis on the routed layout replaces this estimate.
 Clocking
 --------
 
-The ``clk`` pin is on the north edge above the spine. Its tree runs down the
-spine, branches east and west along each channel to the macros' A_CLK and
-A_BIST_CLK pins (at the middle of each macro's pin edge) and to the capture
-registers beside the pins, and spreads across the north band. The macro clock
-pins are balanced with their capture registers, because the read path has
-only 0.8 ns of slack. Buffers on the tree drive at most eight sinks, the IHP
-fanout limit for clocks. ``reg_clk`` has its own small tree in the north band's
-west part.
+The ``clk`` pin is on the north edge at x 925 um, above the spine. About
+3,800 sinks hang on ``clk`` itself before the tree is built: the flops, the
+24 macro clock pins (A_CLK and A_BIST_CLK, at the middle of each macro's pin
+edge) and the 33 clock gates, behind which the rest of the 6,500 flops stand.
+They fall into five regions of the floorplan, and the tree has a trunk of
+sg13g2_buf_16 cells with one tap for each region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Region
+     - Sinks (R12)
+     - Trunk
+   * - North band, west of the pin
+     - 1,144
+     - root, tap at the centre of the region's sinks
+   * - North band, east of the pin
+     - 739
+     - root, tap at the centre of the region's sinks
+   * - Spine
+     - 1,339
+     - root, repeater on the floor of the north band above the tap, tap
+   * - West macro column
+     - 312
+     - root, repeater on the floor of the north band above the tap, tap
+   * - East macro column
+     - 250
+     - root, repeater on the floor of the north band above the tap, tap
+
+The root stands 20 um below the pin. The floor of the north band is 10 um
+above the highest macro, so the repeaters stand in the band's lowest rows,
+where the spine and the columns open into it. A region's sinks are those
+whose pin lies in it, and a clock gate takes its flops with it. The tree
+builder then builds every tap's subtree and the gated branches from
+sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 (no size 1 or 2), with at most
+eight sinks a buffer, the kit's fanout limit. With 8 sinks a leaf, the 1,339
+sinks of the largest tap, the spine's, need four levels below it, and the
+columns three.
+The builder keeps the trunk's cells and balances the taps' arrivals and the
+gated branches against the rest. To do so it adds buffers on the trunk's
+nets and copies of the repeaters and taps. In R12 it put 10 buffers on the
+root's net and 14 on the repeaters' nets, and made 32 copies, 24 of them of
+the two column taps, whose sinks spread along the 764 um of each channel.
+A sink is then eight to ten cells below the pin: the builder's buffer at
+the port, the root, one or two buffers on the root's net, the repeater and
+its buffer, the tap or its copy, and the subtree's levels.
+
+The trunk's nets run on Metal4 and Metal5 at twice the width and spacing of
+the layers (rule ``clock_trunk``), and the longest, from the root to the
+east column's repeater, is about 1.3 mm. At twice the width, Metal4 has
+about 0.3 ohm/um, so that wire adds about 50 ps of its own, and an
+sg13g2_buf_16 drives its 0.3 pF with an edge of about 0.12 ns at the slow
+corner, under the clock-path limit of 0.2 ns.
+
+Each macro's clock pins are sinks of its column's tap. The column taps serve
+the macro clock pins and the registers of the column, most of them the capture
+registers in the channels, so a macro is clocked by the same subtree as the
+registers that capture its read data. The registers that drive its pins stand
+in the spine and the north band, on their own taps, and the builder balances
+the taps to within the skew target. The offset of a macro's A_CLK from the
+mean arrival of its driving registers and from that of its capturing registers
+is held to the target below.
+
+The targets hold the physical arrivals, without the 5% derates and without
+uncertainty, over every register and macro clock pin of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Insertion delay, latest arrival
+     - 1.85 ns
+     - 1.20 ns
+     - 0.85 ns
+   * - Skew, latest minus earliest arrival
+     - 0.20 ns
+     - 0.15 ns
+     - 0.10 ns
+   * - Offset of a macro's clock from either register mean
+     - 0.10 ns
+     - 0.08 ns
+     - 0.06 ns
+
+The deepest sinks lie ten cells below the pin, and a buffer of the tree
+takes 0.15 to 0.2 ns at the slow corner, which with the trunk's wires gives
+the insertion target. The skew target at the slow corner keeps the port
+registers well inside the sign-off's window of 300 ps about the mean arrival
+and costs setup less than the 0.25 ns uncertainty, and the typical and fast
+targets follow the cell delays, which are about 0.65 and 0.45 times those
+of the slow corner. ``make clock-tree`` measures every figure at every corner
+on the sign-off's extraction of the final layout, in the func mode (the
+shift mode, which opens every clock gate, moves no arrival), and fails where
+one is over its target. ``make clock-slew`` reads the slew at every pin of
+both trees (buffers, gates and clock pins) in every mode at every corner
+and fails where one is over the clock-path limit. ``reg_clk`` has its own
+small tree in the north band's west part, and its skew is held to the same
+target.
+
+Before routing, the layout times the trunk's nets by the layers that they
+will be routed on. Whether its estimate also takes their double width is
+not known, so the builder's balance can move once the trunk is routed, and
+the targets are judged on the final layout only.
 
 Clock gates (``l1d_clock_gate``, sg13g2_slgcp_1) serve the store-buffer
 entries, the fill-buffer data and the log registers, with ``scan_en`` as their
@@ -1071,9 +1175,12 @@ at the port registers.
        derate on about 1 ns of clock tree, 0.8 ns remains, so nothing but a
        short wire may stand between A_DOUT and its capture register.
    * - Macro inputs (L1)
-     - Setup at the macro is 0.3 to 0.85 ns by slew, which leaves about
-       6.8 ns from the request register through the arbiter to the pins,
-       up to 1 mm away.
+     - Setup at the macro is 0.3 to 0.85 ns by slew. With the 5% derate on
+       about 1.45 ns of clock tree that the request register and A_CLK do
+       not share, the 0.1 ns offset that the tree allows between them and
+       5% on the data, (8.333 - 0.25 - 0.85 - 0.15 - 0.1 - 0.4) / 1.05
+       leaves about 6.3 ns from the request register through the arbiter
+       to the pins, up to 1 mm away.
    * - L3
      - (8.333 - 0.25 - 0.3 - 0.1) / 1.05 - 0.4 ns of clock to output gives
        about 6.9 ns of logic and wire. The store-buffer branch is the
@@ -1098,14 +1205,83 @@ Every input is driven by an sg13g2_buf_4. Every output comes from a register,
 and no path runs from an input pin to an output pin. The constant AXI outputs
 are ties and have no timing.
 
-The layout repairs timing once more after detailed routing, on its own
-extraction of the routed design, and aims at 1.0 ns of setup slack and
-0.1 ns of hold slack. The sign-off's extraction gives long nets about 1.2
-times the capacitance of the layout's own, and its slow corner adds 12%.
-On a minimum-size driver with a 1 ns slew that made one write-data path
-to the data macros 0.7 ns later at sign-off than in the layout's timing
-(run R8), so the setup aim covers that gap. The hold aim is the 0.1 ns that
-the repair after the clock tree also keeps in hand.
+Slew limits and long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of every mode limit the transition on data paths to 0.6 ns
+and on clock paths to 0.2 ns, at every corner (``set_max_transition`` with
+``-data_path`` and ``-clock_path`` on both clocks), so the sign-off's
+electrical check holds every net to them. The library alone would allow
+2.507 ns.
+
+The data-path limit is the memories' input limit at the slow corner,
+0.595 ns, taken for every data pin. It lies at the cell library's table
+point of 0.641 ns, so no cell delay is read beyond a characterized slew,
+and it keeps a slow edge from costing more than about 0.3 ns in the cell
+that it drives. The memories' own limits are tighter at the typical and
+fast corners (0.476 and 0.38 ns), and they measure an edge between 30% and
+70% of the swing where the cells measure it between 20% and 80%, so the
+same edge reads about 4/3 as long at a memory pin. The sign-off holds each
+memory pin to its own Liberty limit at every corner. In R12 the slowest
+memory input edge is 0.345 ns at the slow corner, 0.218 ns at the typical
+and 0.135 ns at the fast one, and 4/3 of each stays under the memory's
+limit.
+
+The clock-path limit follows from the sign-off's limit of 0.15 ns at the
+typical corner. Clock edges at the slow corner are about 1.45 times those
+at the typical one, which gives 0.22 ns, and the limit is 0.2 ns at every
+corner. The memories' clock pins accept 0.595 ns at the slow corner.
+
+No wire is left longer than 800 um before the tree. The kit's signal wire
+averages 2.07 ohm/um and 0.173 fF/um, so 800 um carries 140 fF and a
+distributed delay of 0.11 ns of its own. An sg13g2_buf_2, the smallest buffer
+that repair places on long nets, drives 140 fF with an edge of 0.45 ns at the
+slow corner, inside the 0.48 ns that repair aims at. The nets from the spine
+to the data, parity and tag macros (address, write data, bit masks, enables
+and the BIST nets) run 500 um to 1.1 mm, so each gets a buffer on the way and
+a driver sized for what is left.
+
+Repair keeps a fifth of each slew limit in hand before the tree, and 30%
+from global route on, because the sign-off's extraction of the routed
+design reads some slews about 10% slower than the layout's own (0.54 ns
+against 0.60 ns on one net of run R12a). The cells that the timing repairs
+add or resize are held to the same margins. The repair of the routed design
+mends only slews over a limit, so it works against a data-path limit of
+0.5 ns, a sixth under the constraints' own (see Hold repair).
+
+Hold repair
+~~~~~~~~~~~
+
+The memory inputs ask 0.36 to 0.52 ns of hold at the fast corner as the edge
+at their clock pin grows from 0.05 to 0.2 ns, and about 0.85 to 1.0 ns at the
+slow corner, so hold is repaired with the slow and the fast corner loaded
+together, and the sign-off checks it at all three. Repair keeps 0.1 ns of hold
+in hand everywhere and 0.05 ns more at the memory clock pins, the difference
+that the sign-off's extraction once showed at them (run R5). The repair of the
+routed design keeps 0.05 ns. In R12 the sign-off reads a worst hold slack of
++0.080 ns at the fast corner, +0.157 ns at the typical and +0.287 ns at the
+slow one.
+
+A hold cell delays every path through it. Repair therefore places one only
+where each path through it keeps a setup aim: 1.5 ns after the tree, on
+placement parasitics, and 1.0 ns from global route on, which is the aim that
+the final check holds. A cell placed after the tree thus keeps 0.5 ns for
+the routed wires that its paths have not yet seen. ``make hold-cost``
+counts the hold cells of the final layout and fails where the setup slack
+through any of them, on the sign-off's extraction at the slow corner in any
+mode, is under 1.0 ns.
+
+Hold repair runs after the tree, at global route and once more on the
+extracted routed design. The repair of the routed design is kept because
+routing leaves slews over the limit that no repair before it sees. Run
+R12c left it out and ended with two pins over the limit at sign-off, one
+of them (0.667 ns, a hold repair's delay cell) over it in the layout's own
+extraction too. The routed repair works against a data-path limit of
+0.5 ns, a sixth under the constraints' own, since the sign-off reads routed
+slews up to about 12% slower (0.746 ns at that pin). It aims at 1.0 ns of
+setup and 0.05 ns of hold, and its hold cells keep the 1.0 ns aim. The
+layout's timing of the routed design otherwise agrees with the sign-off's
+to within about 0.03 ns.
 
 Test structures
 ---------------
@@ -1281,7 +1457,10 @@ final netlist, a short four-state simulation in which no control output is
 unknown after reset, starting and final utilization, the decap share of
 empty sites, the spare-cell distance, pin sides and order, macro orientation,
 chains and routing layers, TM2.bR on the TopMetal2 fill and the chip's
-supply lines, and the position of each supply tap on its own line.
+supply lines, the position of each supply tap on its own line, the slew at
+every clock pin against the clock-path limit at every corner and mode, the
+clock tree's insertion delay, skew and macro clock offsets against their
+targets, and the setup slack through every hold cell against the aim.
 
 References
 ----------
