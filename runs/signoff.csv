@@ -3,16 +3,16 @@ vologda_l1d,bench_load_hit_latency_cycles,4
 vologda_l1d,bench_load_hits_per_cycle,1
 vologda_l1d,bench_workload_end_ns,27819.7
 vologda_l1d,bench_workload_start_ns,10762.1
-vologda_l1d,cell_area_um2,772855
+vologda_l1d,cell_area_um2,810957
 vologda_l1d,core_area_um2,3.09412e+06
 vologda_l1d,die_area_um2,3.25293e+06
 vologda_l1d,excepted_endpoints,5614
 vologda_l1d,exceptions,7
-vologda_l1d,hold_slack_ns,0.116326
+vologda_l1d,hold_slack_ns,0.079636
 vologda_l1d,max_delays_ns,8.333
 vologda_l1d,period_ns,8.333
-vologda_l1d,power_mw,89.4435
-vologda_l1d,setup_slack_ns,0.629288
+vologda_l1d,power_mw,89.9569
+vologda_l1d,setup_slack_ns,0.910757
 vologda_l1d,synth_cells,31680
 vologda_l1d,timed_endpoints,53501
-vologda_l1d,wire_length_um,3.45351e+06
+vologda_l1d,wire_length_um,3.42995e+06
