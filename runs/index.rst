@@ -42,7 +42,7 @@ router's count after detailed routing.
      - 554,150
      - r02_placement_bringup
    * - T1
-     - RTL of 00:31, 36,989 cells
+     - uncommitted RTL before e4b6418 (00:31 UTC), 36,989 cells
      - placed, no setup repair
      - -10.465
      - -12,017.8
@@ -82,7 +82,7 @@ router's count after detailed routing.
      - 739,183
      - r02_placement_bringup
    * - T5
-     - RTL of 00:47, 31,036 cells
+     - uncommitted RTL before e4b6418 (00:47 UTC), 31,036 cells
      - trial global route
      - +0.991
      - 0
@@ -261,8 +261,60 @@ router's count after detailed routing.
      - 0
      - 772,855
      - r09_closure
+   * - R12a
+     - RTL of 1d4d46b, slew limits in the constraints, wires cut at 800 um,
+       the clock trunk and hold cells under a setup aim
+     - filled GDS, sign-off of timing and limits
+     - +0.880
+     - 0
+     - +0.112
+     - 1
+     - 0
+     - 
+     - r11_release_1_1
+   * - R12b
+     - R12a, slew margin of 30% from global route on
+     - filled GDS, sign-off of timing and limits
+     - +0.899
+     - 0
+     - +0.082
+     - 1
+     - 0
+     - 
+     - r11_release_1_1
+   * - R12c
+     - R12b without the repair after routing, Metal3 at 0.35
+     - filled GDS, sign-off of timing and limits
+     - +0.897
+     - 0
+     - +0.080
+     - 1
+     - 0
+     - 
+     - r11_release_1_1
+   * - R12d
+     - R12c, no non-default rule on the tree builder's nets
+     - filled GDS
+     - not judged
+     - 
+     - not judged
+     - 1
+     - 0
+     - 
+     - r11_release_1_1
+   * - R12
+     - R12c with the repair after routing at a 0.5 ns slew limit, Metal3
+       at 0.3
+     - filled GDS, whole sign-off and release run
+     - +0.911
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 810,957
+     - r11_release_1_1
 
-runs/signoff.csv holds the main figures of the whole sign-off run of R11. It
+runs/signoff.csv holds the main figures of the whole sign-off run of R12. It
 is written by ``signoff run signoff/vologda_l1d.toml --record`` and must not
 be edited. Each later whole run compares its figures with it.
 

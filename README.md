@@ -10,9 +10,9 @@ buffers and an AXI4 master toward L2. The block is one flat level,
 `vologda_l1d`, in IHP SG13G2 at 120 MHz: about 31,700 cells and twelve SRAM
 macros.
 
-![layout of release 1.0](doc/layout_routed.png)
+![layout of release 1.1](doc/layout_routed.png)
 
-The final layout of release 1.0 (run R11 of [runs/](runs/index.rst)): two
+The final layout of release 1.1 (run R12 of [runs/](runs/index.rst)): two
 columns of SRAM macros against the south edge with the data and tag channels
 between their pin edges, the logic in the north band and the spine, the
 Metal5 and TopMetal1 supply straps, and the 441 north and 96 west pins.
@@ -20,27 +20,40 @@ Signal wires and fill are not drawn.
 
 ## Status
 
-Release 1.0 is this commit. Its layout is run R11, and `make signoff` from a
-clean clone of commit 91b06f9, with an empty build folder, ended
-**SIGNOFF PASS** on `vologda_l1d`: 29 checks passed and none failed (frozen,
-rebuilt, levels, faults and record had nothing to judge), and every project
-check passed. The figures below come from that run and are recorded in
-runs/signoff.csv. The commits after 91b06f9 change documents, the tool
-notes, the placement check of the landing and the comment line that the
-power-tap script writes, and nothing that builds the layout. The release run
-of the sign-off (`--release`) on the same build then also ended **SIGNOFF
-PASS**: 30 checks passed, its figures equal the record, and nothing was
-open to it. It left out the kit's extra DRC rules, which a release of over
-10,000 cells skips, and which the whole run before it had passed. Both runs
-are recorded in [runs/r10_release.rst](runs/r10_release.rst).
+Release 1.1 is layout R12, built by commit 439c375. `make signoff` from a
+clean clone of that commit, with an empty build folder, ended **SIGNOFF
+PASS** on `vologda_l1d`: 29 checks passed and none failed (frozen, rebuilt,
+levels, faults and record had nothing to judge), and every project check
+passed. The figures below come from that run and are recorded in
+runs/signoff.csv. The release run of the sign-off (`--release`) on the same
+build then also ended **SIGNOFF PASS**: 30 checks passed, its figures equal
+the record, and nothing was open to it. Both runs are recorded in
+[runs/r11_release_1_1.rst](runs/r11_release_1_1.rst). The commits after
+439c375 add the proof of mutant 19 and change documents, a comment of the
+sign-off configuration and the text of its pending row, and nothing that
+builds the layout.
+
+Release 1.1 keeps the frozen RTL, the outline, the pins, the supply grid and
+the TopMetal2 corridor of release 1.0. The constraints now limit transitions
+to 0.6 ns on data paths and 0.2 ns on clock paths, repair cuts wires over
+800 um and sizes their drivers, the clock tree is built on a planned trunk
+of sg13g2_buf_16 taps, and hold cells stay off paths under a setup aim of
+1.0 ns.
+
+| Release | Commit | Layout | Verdict |
+|---|---|---|---|
+| 1.0 | 91b06f9 | R11 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
+| 1.1 | 439c375 | R12 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 
 One item stands in signoff/pending, and the design is not signed off on it:
 timing with the metal fill. The fill is drawn into the GDS alone, and the
 sign-off's extraction reads the layout database, where even fill is passed
-over, so the command cannot time it (a `tool:` row). The project's own check,
-`make fill-timing`, extracts the routed design with the GDS's fill as
-grounded metal and times every mode: setup +0.804 ns with fill against
-+0.813 ns without, hold +0.121 ns.
+over, so the command cannot time it (a `tool:` row). This was tried again
+with the sign-off's version 1.6d on R12: the final DEF with its 829,317 fill
+shapes as its fill section gave a SPEF identical to the one without. The
+project's own check, `make fill-timing`, extracts the routed design with the
+GDS's fill as grounded metal and times every mode: setup +0.927 ns with fill
+against +0.914 ns without, hold +0.083 ns.
 
 RTL freeze is the RTL of commit 1d4d46b, unchanged since. The die is 2264.64
 by 1436.40 um (3.253 mm2) with a core of 2224.32 by 1391.04 um (1.6:1) at
@@ -49,51 +62,64 @@ cells.
 
 | Targets against results | Target | Result | Run |
 |---|---|---|---|
-| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off R11 |
-| Longest load-hit latency | at most 5 cycles | 4 | sign-off R11 |
-| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | pass, gate simulation pass | sign-off R11 |
-| Mutants caught, all modules / control logic | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off R11 |
-| Line and branch coverage | 90% | 99.1%, 98.4% | sign-off R11 |
-| Logic cells (no buffers or ties) | about 30,000 (at most 45,000) | 30,179 | sign-off R11 |
-| Die area | 3,252,000 to 3,254,000 um2 | 3,252,929 um2 | sign-off R11 |
-| Starting and final utilization | 53% | 52.97%, 56.77% | R11 |
-| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.629 ns, worst hold +0.116 ns | sign-off R11 |
-| Timing with the metal fill (own extraction at nominal RC) | no negative slack | the fill moves setup from +0.813 to +0.804 ns and hold from +0.118 to +0.121 ns | R11, own check |
-| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R11 |
-| Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R11 |
-| Clock-domain crossings | listed schemes | pass, 79 crossings | sign-off R11 |
-| Global route | no overflow | 0 | R11 |
-| Routing, opens and shorts, antennas | none | pass, 0 router violations | sign-off R11 |
-| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.89% (VDD), 0.81% (VSS) | sign-off R11 |
-| Power on the back-to-back workload, typical corner | | 89.4 mW | sign-off R11 |
-| LVS of the filled GDS | clean | pass | sign-off R11 |
-| DRC of the filled GDS, metal, TopMetal2 and active fill | clean | pass, TopMetal2 41.8% | sign-off R11 |
-| TopMetal2 spacing (TM2.bR) of fill and the chip's supply lines, taps on their own lines | held | pass | R11, own check |
-| Decap share of empty row sites | at least 50% | 59.7% | R11, own check |
-| Spare-cell groups | 2% of cell area, 150 um | 2.52%, 145.4 um | R11, own check |
-| Scan shift through every chain | 8 chains | 8 of 8 on the final netlist | R11, own check |
-| Control outputs known after reset, four-state | none unknown | none unknown (RTL, synthesized and final netlists) | R11, own check |
-| Memory BIST test on the final netlist, and with a fault in each macro type | pass, and fail | pass; 3 of 3 faults found | R11, own check |
-| Macro and clock-gate pin checks | pass, and fail on mutants 13 to 15 | pass on RTL and both netlists; 3 of 3 | R11, own check |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | R11, own check |
+| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off R12 |
+| Longest load-hit latency | at most 5 cycles | 4 | sign-off R12 |
+| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | pass, gate simulation pass | sign-off R12 |
+| Mutants caught, all modules / control logic | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off R12 |
+| Line and branch coverage | 90% | 99.1%, 98.4% | sign-off R12 |
+| Logic cells (no buffers or ties) | about 30,000 (at most 45,000) | 30,179 | sign-off R12 |
+| Die area | 3,252,000 to 3,254,000 um2 | 3,252,929 um2 | sign-off R12 |
+| Starting and final utilization | 53% | 52.97%, 58.00% | R12 |
+| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.911 ns, worst hold +0.080 ns | sign-off R12 |
+| Timing with the metal fill (own extraction at nominal RC) | no negative slack | setup +0.927 ns with fill, +0.914 ns without; hold +0.083 ns | R12, own check |
+| Transitions on data and clock paths, every mode and corner | 0.6 ns, 0.2 ns | pass; on its parasitics the worst are 0.539 ns and 0.161 ns (slow) | sign-off R12 |
+| Slew at every clock-network pin, every mode and corner | at most 0.2 ns | 0.150 ns at the slow corner, on the flow's extraction | R12, own check |
+| Clock insertion and skew, slow / typical / fast | 1.85 / 1.20 / 0.85 ns, 0.20 / 0.15 / 0.10 ns | 1.787 / 1.154 / 0.804 ns, 0.196 / 0.124 / 0.093 ns | R12, own check |
+| Macro clock against its driving and capturing registers | 0.10 / 0.08 / 0.06 ns | 0.065 / 0.048 / 0.034 ns | R12, own check |
+| Setup slack through any hold cell | at least 1.0 ns | +2.341 ns, 587 hold cells | R12, own check |
+| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R12 |
+| Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R12 |
+| Clock-domain crossings | listed schemes | pass, 79 crossings | sign-off R12 |
+| Global route | no overflow | 0 | R12 |
+| Routing, opens and shorts, antennas | none | pass, 0 router violations | sign-off R12 |
+| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.81% (VDD), 0.79% (VSS) | sign-off R12 |
+| Power on the back-to-back workload, typical corner | | 89.96 mW | sign-off R12 |
+| LVS of the filled GDS | clean | pass | sign-off R12 |
+| DRC of the filled GDS, metal, TopMetal2 and active fill | clean | pass, TopMetal2 41.8% | sign-off R12 |
+| TopMetal2 spacing (TM2.bR) of fill and the chip's supply lines, taps on their own lines | held | pass | R12, own check |
+| Decap share of empty row sites | at least 50% | 60.0% | R12, own check |
+| Spare-cell groups | 2% of cell area, 150 um | 2.49%, 146.5 um | R12, own check |
+| Scan shift through every chain | 8 chains | 8 of 8 on the final netlist | R12, own check |
+| Control outputs known after reset, four-state | none unknown | none unknown (RTL, synthesized and final netlists) | R12, own check |
+| Memory BIST test on the final netlist, and with a fault in each macro type | pass, and fail | pass; 3 of 3 faults found | R12, own check |
+| Macro and clock-gate pin checks | pass, and fail on mutants 13 to 15 | pass on RTL and both netlists; 3 of 3 | R12, own check |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | R12, own check |
 
 Open items and what was not run:
 
 - Timing with the metal fill stands in signoff/pending as a limit of the
   sign-off, covered by the own check above. The specification's per-layer
-  bound on the fill's capacitance, added to every net, gives -1.385 ns on a
-  write-data path. It puts fill beside both sides of every wire, which a
-  routed area does not have, and is kept as a weakness of that estimate.
+  bound on the fill's capacitance, added to every net, gives -0.357 ns on
+  the load-hit path from `u_load_pipe.l3_address[20]` to
+  `u_load_pipe.rsp_rdata[37]` (R11: -1.385 ns). It puts fill beside both
+  sides of every wire, which a routed area does not have, and is kept as a
+  weakness of that estimate.
 - The sign-off's mutant score is 26 of 30. Three survivors change only
   macro or clock-gate pins, which the sign-off's testbench may not observe;
   the project's own pin checks catch all three. The fourth (`hit_way`
-  without reset) is equivalent, with a proof in runs/r08_mutant_tests.rst.
+  without reset) is equivalent, with a proof in runs/r08_mutant_tests.rst
+  that `make mutant-proof` runs (outside CI).
 - The data channels carry about 265 nets against the plan's budget of 193
   (review row 8). Routing closes without violation.
+- The tree builder changes the planned trunk: it adds buffers on the trunk's
+  nets and makes 32 copies of its repeaters and taps (the specification's
+  Clocking section). The slow corner's skew is 0.196 ns against its target
+  of 0.20 ns, and its earliest sink is a spare flop.
 - A stricter copy of the kit's antenna deck was run by hand on the filled
-  GDS of R11 and found nothing. It is not part of `make signoff`.
-- The constraints set no slew limit on clock paths, so the clock-slew
-  script only measures: at most 0.161 ns at the slow corner.
+  GDS of R12 (26 minutes in KLayout) and found nothing. It is not part of
+  `make signoff`.
+- The release run's DRC leaves out the kit's extra rules, which a release
+  of over 10,000 cells skips. The whole run before it ran them.
 
 ## Using it
 
@@ -114,11 +140,13 @@ placed design, the scan shift through every chain, the four-state reset check
 of the RTL and both netlists, the memory BIST test of the placed netlist and
 the macro-pin checks with their cases, in about 20 minutes. `make signoff`
 rebuilds everything from the RTL to the filled GDS and the hand-off views
-(`make handoff`, in build/handoff/), runs the project's own checks on them
-and then every check of the sign-off command; `SIGNOFF_RECORD=--record`
+(`make handoff`, in build/handoff/), runs the project's own checks on them,
+then every check of the sign-off command, and last the clock-tree and
+hold-cell checks on the sign-off's parasitics; `SIGNOFF_RECORD=--record`
 writes the run's figures to runs/signoff.csv. `make model` runs the protocol
-models, which CI does not run. Build results go to build/, and each flow
-stage is redone only when the content of its inputs changes.
+models and `make mutant-proof` the proof of mutant 19, which CI does not
+run. Build results go to build/, and each flow stage is redone only when the
+content of its inputs changes.
 
 ## Documents
 
