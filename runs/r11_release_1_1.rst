@@ -52,7 +52,8 @@ global route were read from the flow's logs on the way (R12a: setup
 parasitics, 1 track of overflow). Each run was then judged with the
 sign-off's timing and electrical checks
 (``signoff run --only slack,electrical,clocks,sdc``) on its filled layout.
-R12d, which did not clear the overflow at global route, went no further.
+R12d, which did not clear the overflow at global route, was not judged
+further.
 
 .. list-table::
    :header-rows: 1
