@@ -111,5 +111,5 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets [lmap net $::trunk_nets {$net getName}]]
+source [file join $::env(PROJECT_DIR) tools trunk_routing.tcl]
 detailed_placement

@@ -82,7 +82,7 @@ flow-picture: $(FLOW_PICTURE)
 # to route.mk starts again from the clock tree.
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_DEF) FORCE
 	@$(call flow_stamp,$(FLOW_DEF) $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_tree.tcl $(FLOW_DIR)/spares.tcl \
-	  $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/tree_repair.tcl)
+	  $(FLOW_DIR)/clock_trunk.tcl $(FLOW_ROOT)/tools/trunk_routing.tcl $(FLOW_DIR)/tree_repair.tcl)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	$(ORFS) do-4_1_cts do-4_cts
