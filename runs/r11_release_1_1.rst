@@ -340,6 +340,12 @@ compares its figures with that record. It took 28 minutes::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vologda_l1d: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+After the release, the one line of flow/clock_trunk.tcl that holds the
+trunk's nets to Metal4 and Metal5 moved into the tool folder, because the
+command is the layout tool's own. The clock tree stage, run again from the
+same placement, gave a database with the same checksum as R12's, so every
+later stage and R12 itself are unchanged.
+
 What was not run
 ----------------
 

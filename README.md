@@ -29,9 +29,10 @@ runs/signoff.csv. The release run of the sign-off (`--release`) on the same
 build then also ended **SIGNOFF PASS**: 30 checks passed, its figures equal
 the record, and nothing was open to it. Both runs are recorded in
 [runs/r11_release_1_1.rst](runs/r11_release_1_1.rst). The commits after
-439c375 add the proof of mutant 19 and change documents, a comment of the
-sign-off configuration and the text of its pending row, and nothing that
-builds the layout.
+439c375 add the proof of mutant 19, change documents, a comment of the
+sign-off configuration and the text of its pending row, and move the clock
+trunk's layer rule into tools/. Rebuilt after that move, the clock-tree
+database is bit-identical to R12's, so the layout is unchanged.
 
 Release 1.1 keeps the frozen RTL, the outline, the pins, the supply grid and
 the TopMetal2 corridor of release 1.0. The constraints now limit transitions
