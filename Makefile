@@ -16,6 +16,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
+include eco/eco.mk
 -include model/model.mk
 
 help:
@@ -30,7 +31,9 @@ help:
 	@echo "make bist       memory BIST run of the testbench on the routed netlist"
 	@echo "make pin-check  checks at the macro and clock-gate pins during the testbench's runs"
 	@echo "make handoff    hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check"
-	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off"
+	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off, for R12 and R13"
+	@echo "make eco1       release 1.2: the metal-only change of R12 (layout R13)"
+	@echo "make eco1-signoff the project's checks and the whole sign-off of R13"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make mutant-proof proof that mutant 19 (hit_way without reset) is equivalent (outside CI)"
 
@@ -54,7 +57,13 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(SIGNOFF_OUT))/vologda_l1d/parasitics/$(corner).spef)
 
-signoff: flow-final flow-routed-picture handoff handoff-cases
+# R12 and R13 are signed off side by side under make -j2.
+signoff: signoff-r12 signoff-r13
+
+signoff-r13: flow-final
+	$(MAKE) eco1-signoff
+
+signoff-r12: flow-final flow-routed-picture handoff handoff-cases
 	python3 scripts/power_taps.py --def $(FINAL_DEF) --lines flow/supply_lines.txt --out signoff/power_sources.toml
 	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-cases
 	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
@@ -67,9 +76,9 @@ signoff: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) clock-tree clock-tree-cases hold-cost hold-cost-cases $(SIGNOFF_PARASITICS)
 
 # the landing checks
-test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases
+test: function eco1-function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases
 
 bist-placed: place
 	$(MAKE) bist BIST_NETLIST=$(FLOW_NETLIST)
 
-.PHONY: help function place early signoff test bist-placed
+.PHONY: help function place early signoff signoff-r12 signoff-r13 test bist-placed

@@ -94,9 +94,13 @@ if len(corridor) != 1:
 macros = [(box.left, box.bottom, box.right, box.top) for box in
           (instance.bbox() for instance in top.each_inst() if instance.cell.name.startswith(MACROS[:-1]))]
 
+# a metal-only change redraws the fill of its own layers alone
+redrawn = layers.split(",") if "layers" in globals() else list(LAYERS)
 lines = []
 die_area = die.area() * dbu * dbu
 for name, (target, passes, stops) in LAYERS.items():
+    if name not in redrawn:
+        continue
     under = name in UNDER_MACROS
     drawn = [(boxes_of(layer, datatype, under), um(clearance)) for (layer, datatype), clearance in stops]
     placed = []
