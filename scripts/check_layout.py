@@ -109,6 +109,21 @@ def check_spares(context):
     design, masters = context["design"], context["masters"]
     if not design or not design["components"]:
         raise CannotRun("no placed design")
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            loads[(instance, pin)] = net
+
+    # a spare gate that drives a net is in use, and counts as logic
+    used = set()
+    for name, component in design["components"].items():
+        if SPARE.match(name) and "tie" not in component["master"]:
+            pins = masters[component["master"]]["pins"]
+            if any(info["direction"] == "OUTPUT" and (name, pin) in loads for pin, info in pins.items()):
+                used.add(name)
+    if used:
+        print("  %d spare cells in use, counted as logic" % len(used))
+
     groups = {}
     spare_area = cell_area = 0.0
     for name, component in design["components"].items():
@@ -116,7 +131,7 @@ def check_spares(context):
         if master["class"] == "BLOCK" or DECAP.match(component["master"]) or FILL.match(component["master"]):
             continue
         match = SPARE.match(name)
-        if match:
+        if match and name not in used:
             spare_area += size
             centre = (component["x"] + master["width"] / 2, component["y"] + master["height"] / 2)
             groups.setdefault(match.group(1), []).append(centre)
@@ -132,13 +147,9 @@ def check_spares(context):
         faults.append("spare cells are %.2f%% of the cell area, under %g%%" % (share, SPARE_AREA_MIN_PCT))
 
     # inputs of every spare tied
-    loads = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            loads[(instance, pin)] = net
     open_inputs = []
     for name, component in design["components"].items():
-        if not SPARE.match(name):
+        if not SPARE.match(name) or name in used:
             continue
         master = masters[component["master"]]
         for pin, info in master["pins"].items():
