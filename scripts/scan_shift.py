@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
+MUX = re.compile(r"sg13g2_mux2_\d+")
 CLOCK_GATE = re.compile(r"sg13g2_\w*lgcp_\d+")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
@@ -125,6 +126,13 @@ def scan_ends(cells, loads, net, inverted, scan_outputs, seen):
             output = "Y"
         elif SCAN_FLOP.fullmatch(cell) and pin == "SCD":
             ends.append(("flop", name, inverted))
+            continue
+        elif MUX.fullmatch(cell) and pin == "A1" and "X" in pins:
+            # a plain flop behind its own scan mux, as a metal-only change builds one
+            flops = [load for load, load_pin in loads.get(pins["X"], [])
+                     if load_pin == "D" and PLAIN_FLOP.fullmatch(cells[load][0])]
+            if len(flops) == 1 and len(loads[pins["X"]]) == 1:
+                ends.append(("flop", flops[0], inverted))
             continue
         else:
             continue
