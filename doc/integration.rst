@@ -361,6 +361,14 @@ report (``scan_chains.txt`` in the layout flow's reports).
      - ``u_reg_cdc.reg_rdata[28]``
      - ``u_reg_reset_sync.second_stage``
 
+Release 1.2 (layout R13) changes chain 4 alone. The flop of STATUS[3]
+repeat_seen is the spare cell ``spare_8_4_1``, a flop without scan whose
+input comes through the spare multiplexer ``spare_8_4_2`` on ``scan_en``. It
+lies on chain 4 between ``u_fill_buffers.line[2][9]`` and
+``u_fill_buffers.line[2][10]``, so that chain holds 919 flops in release 1.2.
+Every other chain, and the first and last flop of chain 4, are those of the
+table.
+
 The flops are named by their RTL register bits. In the netlist each instance
 has the flattened, escaped name of that bit with a suffix from synthesis, for
 example ``\u_load_pipe.data_capture[64]$_DFF_P_``. Each ``scan_in`` reaches
@@ -444,7 +452,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final, filled layout and then checks them. Each view is rebuilt when the
+final, filled layout of release 1.1 (R12) and then checks them. ``make
+eco1-signoff`` writes the same views of release 1.2 (R13) into
+``build/eco1/handoff/``. Only the GDS, the netlist, the parasitics and the
+timing models differ between the two, because release 1.2 changes Metal1 to
+Metal4 and their vias alone. STATUS[3] and CONTROL[3] exist only in the GDS
+of release 1.2, and the LEF, pins and outline of both releases are the same,
+so either GDS fits the same place in the MCU. Each view is rebuilt when the
 content of the layout database, the GDS, the parasitics, the constraints or
 the view script changes, and not when only their dates do.
 

@@ -655,6 +655,11 @@ Unlisted addresses and unlisted bits read 0, and writes to them are ignored.
 ``rst_n`` clears every register except the constants ID and CONFIG. Access W
 means that a write starts an action and the register reads 0.
 
+Release 1.1 (layout R12) and release 1.2 (layout R13) have the same map,
+except for STATUS[3] and CONTROL[3], which exist from release 1.2. In release
+1.1 STATUS[3] reads 0 and a 1 written to CONTROL[3] acts on nothing. ID and
+CONFIG read the same in both releases, so they do not tell the two apart.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 8 14 52
@@ -673,7 +678,7 @@ means that a write starts an action and the register reads 0.
      - STATUS
      - RO
      - 0
-     - MBIST and log state.
+     - MBIST, log and hard-fault state.
    * - 0x02
      - CONTROL
      - W
@@ -749,6 +754,11 @@ STATUS
    * - [2]
      - log_overflow
      - An event found the log full and was only counted.
+   * - [3]
+     - repeat_seen
+     - A load has ended with ``core_rsp_error`` for a repeated parity error
+       since the last clear_repeat or ``rst_n``. From release 1.2. Reads 0 in
+       release 1.1.
    * - [7:4]
      - log_entries
      - Number of valid log entries, 0 to 8.
@@ -756,6 +766,19 @@ STATUS
      - invalidating
      - Invalidate-all in progress. Reads 0 through this port, because the
        command completes before its acknowledge.
+
+repeat_seen is the bit that the safety software polls for a hard fault. It is
+set at the ``clk`` edge that raises ``core_rsp_valid`` for a load that ends
+with ``core_rsp_error`` after a repeated parity error, which is the event that
+COUNT_REPEAT counts. A load that ends with ``core_rsp_error`` because its fill
+failed does not set it. Once set, it stays 1 until a write of CONTROL with bit
+3 set or ``rst_n``. ``reg_rst_n`` alone leaves it.
+
+Neither the log nor COUNT_REPEAT can take its place. The log can be full, and
+an event that finds it full is only counted. clear_counters clears
+COUNT_REPEAT, and clear_log is routine upkeep of the log. Both also depend on
+the load pipeline's event queue, which can drop an event (see Error log).
+repeat_seen is taken from the load's response ahead of that queue.
 
 CONTROL
 ^^^^^^^
@@ -778,6 +801,14 @@ A write acts on each bit set to 1. Bits set together act in the same cycle.
    * - [2]
      - clear_log
      - Clear every log entry and log_overflow.
+   * - [3]
+     - clear_repeat
+     - Clear STATUS repeat_seen. From release 1.2. In release 1.1 it acts on
+       nothing.
+
+Only a CONTROL write with bit 3 set clears repeat_seen. Every other write
+leaves it, and a CONTROL write of 0x6, which clears the counters and the log,
+keeps it.
 
 INJECT
 ^^^^^^
@@ -822,7 +853,8 @@ COUNT_TAG to COUNT_WRITE hold a 16-bit count in bits [15:0] that saturates at
 way (one count for each lookup, however many ways failed). COUNT_DATA counts
 every load lookup that found a data parity error in its hit way. The parity
 errors that end a load with ``core_rsp_error`` are counted there too, and also
-in COUNT_REPEAT. A load that is ended by a parity event charged to it from
+in COUNT_REPEAT. An event that the event queue drops is not counted (see
+Error log). A load that is ended by a parity event charged to it from
 another lookup's clear of its fill's way counts once in COUNT_TAG or
 COUNT_DATA, by the kind of that clear, although its own lookup found no error,
 and once in COUNT_REPEAT. Its log event is a repeated event of that kind for
@@ -956,7 +988,31 @@ log_overflow and is only counted.
 
 Up to three events can occur in one cycle: one from the load pipeline, one
 failed fill and one write error. They are logged in that order, each into its
-own entry, and none is lost while entries are free.
+own entry, and none is lost while entries are free, except by the event queue
+below.
+
+The load pipeline's events reach the log through a queue of four entries,
+because one lookup of a load can give two events and the log takes one a
+cycle. The two are a tag parity error in another way and a data parity error
+in the hit way, and the tag event enters the queue first. In every cycle in
+which the queue is not empty, its oldest event leaves for the log. When the
+queue holds four events as a pair arrives, the tag event takes the last entry
+and the data event is dropped. This is a known limitation of the log and the
+counters, in both releases. A dropped event is neither logged nor counted,
+and it does not set log_overflow. The cache itself is not affected, because
+the way is still cleared and the load is refetched, replayed or ended as
+usual.
+
+Only the data event of a pair can be dropped. An event that comes alone in
+its lookup, such as every repeated tag parity error, always has room. The
+queue fills only when lookups with two events come faster than the log takes
+them. Three of them in consecutive cycles fill an empty queue, and a fourth in
+the next cycle loses its data event. For example, hard faults in a data way
+and in a tag way of the same sets can make back-to-back loads give two events
+each. If the fourth of them is a replay that finds its data parity error
+again, the load ends with ``core_rsp_error``, while COUNT_DATA, COUNT_REPEAT
+and the log miss the event. In release 1.2 repeat_seen is still set, because
+it is taken from the load's response ahead of the queue.
 
 Where requests meet
 -------------------
@@ -1046,7 +1102,8 @@ only log, count and invalidate.
    * - Parity error found again by the same load after its refetch
      - The load responds with ``core_rsp_error``. A repeated event is logged,
        COUNT_REPEAT counts it, and the line stays invalid. A later load of
-       the line misses again.
+       the line misses again. From release 1.2 the response also sets
+       STATUS repeat_seen.
    * - Tag parity error in a way other than the hit way
      - Logged and counted. The hit is not affected, for loads and stores.
    * - Load misses while some way of the set had a tag parity error
@@ -1057,7 +1114,12 @@ only log, count and invalidate.
    * - Failed fill with loads and stores waiting on it
      - Every waiting load responds with ``core_rsp_error``. The held stores
        are released and reach L2. One read error is logged and COUNT_READ
-       counts one.
+       counts one. repeat_seen is not set.
+   * - A lookup with a tag and a data event while the event queue holds four
+     - The tag event is queued and the data event is dropped. It is neither
+       logged nor counted, and log_overflow is not set. A load that this
+       lookup ends with ``core_rsp_error`` still sets repeat_seen (release
+       1.2).
    * - B error for a store whose hit way still holds its line
      - Logged and counted. The line becomes invalid, so later loads take L2's
        bytes (see Writes above).
@@ -1089,9 +1151,24 @@ Register port and the cache
        align the two, so either value is correct.
    * - Log clear (CONTROL[2] or a LOGi write) and an event in the same cycle
      - The clear acts first, and the event then takes or updates an entry as
-       usual. No event is lost.
+       usual. The clear loses no event.
    * - INJECT write and the use of an armed injection in the same cycle
      - The written value is kept.
+   * - CONTROL[3] and a repeated-error response in the same cycle (release
+       1.2)
+     - The set wins, and repeat_seen stays 1. The same cycle is the write's
+       ``clk`` cycle that ends at the edge raising that response's
+       ``core_rsp_valid``. A write whose ``clk`` cycle is the response's
+       cycle or later clears the flag. Seen from the pins, a write
+       acknowledged before the response leaves the flag 1 after it, and a
+       write whose ``reg_req`` rises after the response clears it.
+   * - clear_log, clear_counters, a LOGi write, an INJECT write or an MBIST
+       write while repeat_seen is 1 (release 1.2)
+     - repeat_seen stays 1. Each write otherwise acts as usual.
+   * - Repeated-error response and a STATUS read (release 1.2)
+     - A read whose ``reg_req`` rises after the response returns repeat_seen
+       as 1, unless a clear_repeat or ``rst_n`` came between. A read in
+       flight at the response may return 0 or 1.
 
 Resets and transfers
 ~~~~~~~~~~~~~~~~~~~~
@@ -1126,3 +1203,7 @@ Resets and transfers
    * - ``rst_n`` during MBIST
      - The run stops. It starts again when the reset ends if ``mbist_en`` is
        1.
+   * - ``rst_n`` or ``reg_rst_n`` while repeat_seen is 1 (release 1.2)
+     - ``rst_n`` clears it, as it clears every register of the map.
+       ``reg_rst_n`` alone leaves it at 1, and a STATUS read after that
+       reset returns 1.

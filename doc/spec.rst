@@ -149,8 +149,8 @@ Units
    * - ``l1d_axi_master``
      - AR and R for fills, AW, W and B for stores.
    * - ``l1d_recovery``
-     - Error log, counters, parity injection, invalidate-all and the
-       register file.
+     - Error log, counters, parity injection, invalidate-all, the
+       hard-fault flag (from release 1.2) and the register file.
    * - ``l1d_reg_cdc``
      - Register handshake between ``reg_clk`` and ``clk``.
    * - ``l1d_mbist``
@@ -349,7 +349,8 @@ same load it responds with ``core_rsp_error`` set, logs a repeated event,
 clears the failing way or ways, counts in COUNT_REPEAT and fetches nothing.
 This covers a stuck tag bit as well as a stuck data bit, because a replay that
 misses on a way whose tag failed is itself a parity event, so a hard fault
-cannot hold a load forever.
+cannot hold a load forever. From release 1.2 that response also sets the
+hard-fault flag (see Hard-fault flag).
 
 A parity clear of a way, by the lookup of a load or of a store, also counts
 as a parity event for every other load that still waits to replay from the
@@ -492,8 +493,95 @@ find two events (a tag parity error in another way and a data parity error
 in the hit way), so the load pipeline's events wait in a queue of four and
 leave it one a cycle. A register read returns the value at the start of its
 ``clk`` cycle. A log clear and an event in the same cycle act in that order,
-so no event is lost. The log, counter and injection rules are given with the
-registers in the interface manual.
+so the clear loses no event. The log, counter and injection rules are given
+with the registers in the interface manual.
+
+The queue's drop rule is a known limitation of the counters and the log, in
+both releases. The two events of one lookup are registered after L3 and
+enter the queue in the next cycle, the tag event first, while the oldest
+event leaves for the log in every cycle in which the queue is not empty. When
+the queue holds four events as a pair arrives, the tag event takes the last
+entry and the data event, the newest, is dropped. A single event always finds
+room. The drop is recorded nowhere (log_overflow is set only by a full log),
+and the cache's own handling of the error is not affected.
+
+Only the data event of a pair can be dropped, so a repeated tag parity error,
+which always comes alone, is always logged. The queue fills only when lookups
+with two events outrun the log. Three of them in consecutive cycles fill an
+empty queue, and a fourth in the next cycle loses its data event. Two hard
+faults, one in a data way and one in a tag way of the same sets, can do this
+on back-to-back loads. A replay that finds its data parity error again as the
+fourth such lookup then ends its load with ``core_rsp_error``, while
+COUNT_DATA, COUNT_REPEAT and the log miss the event. Release 1.2 changes only
+metal and leaves the queue as it is, and its flag is taken ahead of the queue.
+
+Hard-fault flag
+~~~~~~~~~~~~~~~
+
+Release 1.1 (layout R12) is the frozen design. Release 1.2 (layout R13) adds
+one flag for the safety software by a metal-only change on its spare cells.
+It tells a later poll that a hard fault has occurred, which is a parity error
+found again after the refetch of its line, so that the load ended with
+``core_rsp_error``. The log cannot serve, because it can be full and
+clear_log is routine upkeep, and neither can COUNT_REPEAT, which
+clear_counters clears. Both also lose the events that the queue drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Bit
+     - Field
+     - Release
+     - Function
+   * - STATUS[3]
+     - repeat_seen
+     - From 1.2. Reads 0 in 1.1.
+     - A load has ended with ``core_rsp_error`` for a repeated parity error
+       since the last clear_repeat or ``rst_n``.
+   * - CONTROL[3]
+     - clear_repeat
+     - From 1.2. Acts on nothing in 1.1.
+     - A write of 1 clears repeat_seen.
+
+The load pipeline raises ``rsp_repeat_error`` in L3 when a load's lookup logs
+a repeated event, which is exactly when the load's response carries
+``core_rsp_error`` for a parity reason. A load answered with
+``core_rsp_error`` because its fill failed does not raise it. The flag's next
+state is ``rsp_repeat_error | (repeat_seen & ~clear_repeat)``, so it is set at
+the same edge as the response register and reads 1 from the cycle in which
+``core_rsp_valid`` carries that response. It does not pass through the event
+queue, so an event that the queue or the log drops still sets it. A set and a
+clear in the same ``clk`` cycle leave it set. clear_log, clear_counters,
+invalidate-all, LOGi, INJECT and MBIST writes leave it unchanged. ``rst_n``
+clears it with the other registers of the recovery controller, and
+``reg_rst_n`` alone does not. It is read through STATUS like the other
+fields, so it reaches ``reg_clk`` in the register read data and adds no
+crossing.
+
+In R13 the flag is a spare sg13g2_dfrbpq_1 of the group nearest the response
+register, reset by the synchronized ``rst_n``. The group's spare mux2 is its
+scan mux on ``scan_en``, and it is spliced into the nearest ``clk`` chain,
+which becomes one flop longer. Spare gates make the next state, the
+CONTROL[3] decode and the STATUS read term. Only Metal1 to Metal4 and Via1 to
+Via3 change.
+
+The mapping uses twelve spare cells of two groups: eight beside the response
+register (the flop, its scan mux, three NAND gates and an AOI gate with an
+inverter for the next state, and a buffer that drives the flag west) and four
+beside the recovery controller's read register (the CONTROL[3] decode, its
+buffer, and an AOI gate with an inverter for the read term). The two groups
+lie about 690 um apart, within the 800 um that an sg13g2_buf_2 drives under
+the transition limit. The flag's reset is the branch of the synchronized
+``rst_n`` that resets the response register.
+
+The change may route again at most 41 nets, a bound taken from the mapping
+before the run. Each of the 12 spare outputs gets a new net. 17 nets gain or
+lose a pin: 9 signals that gain a branch, the chain link in front of the
+flag, the read term and the 6 tie nets of the two groups. A net that only
+gains a pin keeps its wiring, Metal5 included, and gets a branch on Metal2 to
+Metal4. A spare output may lie under a neighbour's wire, which is then routed
+again, so at most 12 neighbours more.
 
 MBIST
 -----
@@ -1293,11 +1381,12 @@ Every flop becomes a scan flop after the floorplan, and eight chains are
 stitched by location after global placement: chains 0 to 6 on ``clk``
 (``scan_in[6:0]`` to ``scan_out[6:0]``) and chain 7 on ``reg_clk``. No chain
 mixes clocks, so no lockup latch is needed. The chains of one clock are
-balanced to within one flop. Each chain ends on a flop with a reset that is
-not a synchronizer's first stage, so ``scan_out`` is known from the first
-cycle of reset on and never carries a metastable value. ``scan_en`` gets its
-own buffer tree. In the RTL ``scan_out`` is driven 0, and
-the chains exist only in the layout.
+balanced to within one flop. In R13 the hard-fault flag makes one ``clk``
+chain a flop longer (see Hard-fault flag). Each chain ends on a flop with a
+reset that is not a synchronizer's first stage, so ``scan_out`` is known from
+the first cycle of reset on and never carries a metastable value. ``scan_en``
+gets its own buffer tree. In the RTL ``scan_out`` is driven 0, and the chains
+exist only in the layout.
 
 Memory BIST
 ~~~~~~~~~~~
