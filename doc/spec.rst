@@ -566,22 +566,25 @@ which becomes one flop longer. Spare gates make the next state, the
 CONTROL[3] decode and the STATUS read term. Only Metal1 to Metal4 and Via1 to
 Via3 change.
 
-The mapping uses twelve spare cells of two groups: eight beside the response
-register (the flop, its scan mux, three NAND gates and an AOI gate with an
-inverter for the next state, and a buffer that drives the flag west) and four
-beside the recovery controller's read register (the CONTROL[3] decode, its
-buffer, and an AOI gate with an inverter for the read term). The two groups
-lie about 690 um apart, within the 800 um that an sg13g2_buf_2 drives under
-the transition limit. The flag's reset is the branch of the synchronized
-``rst_n`` that resets the response register.
+The mapping uses 15 spare cells of five groups on one row. Eight lie beside
+the response register (the flop, its scan mux, three NAND gates and an AOI
+gate with an inverter for the next state, and a buffer that drives the flag
+west) and four beside the recovery controller's read register (the CONTROL[3]
+decode, its buffer, and an AOI gate with an inverter for the read term). The
+two groups lie about 690 um apart. The flag crosses in one wire, within the
+800 um that an sg13g2_buf_2 drives under the transition limit. The clear
+crosses through the buffers of the three groups between them, because one
+wire of that length into a gate input breaks the antenna rule on Metal3, and
+a diode would be a new cell. The flag's reset is the branch of the
+synchronized ``rst_n`` that resets the response register.
 
-The change may route again at most 41 nets, a bound taken from the mapping
-before the run. Each of the 12 spare outputs gets a new net. 17 nets gain or
+The change may route again at most 50 nets, a bound taken from the mapping
+before the run. Each of the 15 spare outputs gets a new net. 20 nets gain or
 lose a pin: 9 signals that gain a branch, the chain link in front of the
-flag, the read term and the 6 tie nets of the two groups. A net that only
+flag, the read term and the 9 tie nets of the five groups. A net that only
 gains a pin keeps its wiring, Metal5 included, and gets a branch on Metal2 to
 Metal4. A spare output may lie under a neighbour's wire, which is then routed
-again, so at most 12 neighbours more.
+again, so at most 15 neighbours more.
 
 MBIST
 -----

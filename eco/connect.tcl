@@ -129,6 +129,27 @@ set next_inverter [take $flag_group sg13g2_inv_1]
 set flag_buffer [take $flag_group sg13g2_buf_2]
 set clear_gate [take $read_group sg13g2_nand2_1]
 set clear_buffer [take $read_group sg13g2_buf_2]
+
+# The clear crosses about 690 um to the flag. One wire that long into a gate
+# breaks the antenna rule on Metal3, and diodes would be new cells, so the
+# buffers of the groups between the two repeat it.
+lassign [split $read_group _] read_row read_column
+lassign [split $flag_group _] flag_row flag_column
+if {$read_row != $flag_row} {
+  fail "the flag group $flag_group and the read group $read_group lie on different rows"
+}
+set repeaters {}
+foreach column [lsort -integer [lmap group [array names groups] {
+    lassign [split $group _] row column
+    expr {$row == $read_row && $column > min($read_column, $flag_column) && $column < max($read_column, $flag_column)
+          ? $column : -1}}]] {
+  if {$column >= 0} {
+    lappend repeaters [take ${read_row}_$column sg13g2_buf_2]
+  }
+}
+if {$read_column > $flag_column} {
+  set repeaters [lreverse $repeaters]
+}
 set read_gate [take $read_group sg13g2_a21oi_1]
 set read_inverter [take $read_group sg13g2_inv_1]
 
@@ -243,8 +264,17 @@ hook $set_gate Y $set_bit
 hook $clear_gate A $write_control
 hook $clear_gate B $clear_source
 hook $clear_gate Y $clear_n
-hook $clear_buffer A $clear_n
-hook $clear_buffer X $clear_far
+set stage $clear_n
+set chain [concat [list $clear_buffer] $repeaters]
+foreach buffer $chain {
+  hook $buffer A $stage
+  if {$buffer eq [lindex $chain end]} {
+    set stage $clear_far
+  } else {
+    set stage [new_net eco_clear_repeat_n[lsearch -exact $chain $buffer]]
+  }
+  hook $buffer X $stage
+}
 hook $next_gate A1 $flag_q
 hook $next_gate A2 $clear_far
 hook $next_gate B1 $set_bit
@@ -293,7 +323,8 @@ puts $record "flag_group $flag_group"
 puts $record "read_group $read_group"
 foreach {role inst} [list flag $flag scan_mux $scan_mux tag_gate $tag_gate data_gate $data_gate set_gate $set_gate \
                        next_gate $next_gate next_inverter $next_inverter \
-                       flag_buffer $flag_buffer clear_gate $clear_gate clear_buffer $clear_buffer read_gate $read_gate \
+                       flag_buffer $flag_buffer clear_gate $clear_gate clear_buffer $clear_buffer \
+                       {*}[concat {*}[lmap buffer $repeaters {list repeater $buffer}]] read_gate $read_gate \
                        read_inverter $read_inverter next_flop $next_flop term $term response $response] {
   lassign [centre $inst] x y
   puts $record [format "cell %s %s %s %.1f %.1f" $role [$inst getName] [[$inst getMaster] getName] \

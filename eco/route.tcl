@@ -231,5 +231,20 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 global_route -verbose
+
+# Diodes would be new cells, so long changed nets are cured by bridges alone.
+repair_antennas -jumper_only
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 -output_drc $::env(ECO_DRC) -verbose 1
+# A branch is checked on the final layout alone, since its driver and the
+# rest of its wiring are held apart in this session.
+set antennas {}
+foreach net $changed {
+  if {![dict exists $branches [$net getName]] && [check_antennas -net [$net getName]] > 0} {
+    lappend antennas [$net getName]
+  }
+}
+if {[llength $antennas]} {
+  puts "eco route: [llength $antennas] nets break an antenna rule: $antennas"
+  exit 1
+}
 write_def $::env(ECO_ROUTED_DEF)

@@ -30,13 +30,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The mapping gives 12 new nets, one for each spare output, and 17 nets
+# The mapping gives 15 new nets, one for each spare output, and 20 nets
 # that gain or lose a pin (9 signals that gain a branch, the chain link, the
-# read term and the 6 tie nets of the two groups). At most one neighbour is
-# routed again for each of the 12 spare outputs that had no net before.
+# read term and the 9 tie nets of the five groups). At most one neighbour is
+# routed again for each of the 15 spare outputs that had no net before.
 [[goal]]
 figure = "nets_rerouted"
-max = 41
+max = 50
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
