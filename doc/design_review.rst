@@ -8,7 +8,11 @@ and reported only faults they could show. Rows 1 to 11 are that review. Rows
 found while the specification was written, and row 18 by the protocol models.
 Rows 19 to 24 are the review of release 1.1's change to the clock tree, the
 slew limits and hold repair, by a reader who saw only the requirements and
-the changed sections of the plan.
+the changed sections of the plan. Rows E1 to E5 are the review of release
+1.2's metal-only change, by a reader who saw the requirements, the plan's
+section on it, the interface manual, the specification, the recovery
+controller, the load pipeline, the spare-cell script and the sign-off's
+notes on ECOs.
 Each row's fix is in the specification. In the last column, ``test=NAME`` is a
 run of the testbench, selected with ``+test=NAME``.
 
@@ -292,3 +296,57 @@ run of the testbench, selected with ``+test=NAME``.
      - Figure corrected.
      - Sign-off slack check of R12: R11's worst address path now has
        +3.63 ns
+   * - E1
+     - A repeated parity error sets repeat_seen. The log later fills and the
+       software writes CONTROL with 0x6 as routine upkeep. Had clear_log
+       cleared the flag, the next safety poll would read 0.
+     - high
+     - The flag has a clear of its own, CONTROL[3] clear_repeat, which log
+       and counter upkeep never writes. clear_log, clear_counters, LOGi,
+       INJECT and MBIST writes leave it unchanged.
+     - ``test=repeat_flag`` (writes of each kind with the flag set, and
+       CONTROL[3] with an event in the same cycle)
+   * - E2
+     - An incremental route on R12's final database moves neighbouring nets
+       and the clock trunk, Metal5 included, so the frozen check fails on
+       Metal5 and the clock arrivals move where the clock-tree keep, which
+       compares cells and sinks only, does not look.
+     - high
+     - The changed nets are routed in a session of their own from R12's
+       DEF, on Metal2 to Metal4, with every other net held as special
+       wiring. A net that only gains a pin keeps its wiring and gets a
+       branch. Their wiring is spliced into the patched DEF.
+     - Sign-off frozen check of R13 with Metal5 and above frozen, and
+       ``make clock-tree`` and ``make clock-slew`` on R13
+   * - E3
+     - The spares are plain sg13g2_dfrbpq_1 cells placed after scan
+       stitching. A stuck-at fault in the flag's next-state logic is then
+       neither set nor observed by single-capture scan, and a die passes
+       with a dead hard-fault flag.
+     - medium
+     - The group's spare mux2 is the flag's scan mux on ``scan_en``, and the
+       flag joins the nearest ``clk`` chain. The chain table in the
+       integration notes gives it.
+     - ``make scan-shift`` on R13's netlist: chain 4 shifts with 919 flops
+   * - E4
+     - Two hard faults fill the load pipeline's four-entry event queue. A
+       replay's repeated data error is then the newest event and is dropped,
+       so the load ends with ``core_rsp_error`` while COUNT_REPEAT and a
+       flag fed by the queue miss it.
+     - low
+     - The flag is set from the load pipeline's decision to end the load
+       with ``core_rsp_error`` for a parity reason, where the events leave
+       L3, ahead of the queue. The queue's drop rule is given in the
+       specification as a known limitation of the counters and the log.
+     - ``test=repeat_flag`` (the queue filled by two hard faults)
+   * - E5
+     - The plan put the register documents in the ECO's patch, which is
+       applied only to a copy, so the interface manual would still say that
+       unlisted bits read 0 while R13 returns 1 in STATUS[3].
+     - low
+     - The interface manual and the specification are edited in place and
+       give STATUS[3] and CONTROL[3] as present from release 1.2, reading 0
+       and acting on nothing in release 1.1. Only the RTL and the testbench
+       are patches.
+     - The testbench of each release: release 1.1's ``test=register`` on
+       R12 and release 1.2's ``test=repeat_flag`` on R13
