@@ -123,15 +123,18 @@ eco1-checks: eco1
 # --record for R13's run alone, since R12's runs beside it under make -j2
 ECO_SIGNOFF_RECORD ?=
 
-# R13's own sign-off, then the clock-tree and hold-cell checks on its parasitics
-eco1-signoff: eco1-checks
+# R13's own sign-off, then the clock-tree and hold-cell checks on its
+# parasitics. Under make -j it runs beside the project's checks.
+eco1-signoff-run: eco1
 	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(ECO_SIGNOFF_RECORD) \
 	  --out $(SIGNOFF_OUT)/vologda_l1d_eco1
 	$(MAKE) $(ECO_LAYOUT) clock-tree clock-tree-cases hold-cost hold-cost-cases $(ECO_SIGNOFF_PARASITICS)
+
+eco1-signoff: eco1-checks eco1-signoff-run
 
 # design and bench of the patched RTL, for every landing
 eco1-function: eco1-src
 	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only design,bench \
 	  --out $(SIGNOFF_OUT)/eco1_function
 
-.PHONY: eco1-checks eco1-signoff eco1-function
+.PHONY: eco1-checks eco1-signoff eco1-signoff-run eco1-function
