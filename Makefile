@@ -57,8 +57,10 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(SIGNOFF_OUT))/vologda_l1d/parasitics/$(corner).spef)
 
-# R12 and R13 are signed off side by side under make -j2.
-signoff: signoff-r12 signoff-r13
+# The flow runs alone, since its stages are not safe under make -j, and R12
+# and R13 are then signed off side by side.
+signoff: flow-final
+	$(MAKE) -j2 signoff-r12 signoff-r13
 
 signoff-r13: flow-final
 	$(MAKE) eco1-signoff

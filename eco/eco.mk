@@ -120,17 +120,19 @@ eco1-checks: eco1
 	$(MAKE) $(ECO_TESTS) pin-check-netlist PIN_NETLIST=$(ECO_NETLIST)
 	$(MAKE) $(ECO_HANDOFF) handoff handoff-cases
 
-# --record for R13's run alone, since R12's runs beside it under make -j2
+# --record for R13's run alone, since R12's runs beside it
 ECO_SIGNOFF_RECORD ?=
 
 # R13's own sign-off, then the clock-tree and hold-cell checks on its
-# parasitics. Under make -j it runs beside the project's checks.
+# parasitics. It runs beside the project's checks once R13 is built.
 eco1-signoff-run: eco1
 	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(ECO_SIGNOFF_RECORD) \
 	  --out $(SIGNOFF_OUT)/vologda_l1d_eco1
 	$(MAKE) $(ECO_LAYOUT) clock-tree clock-tree-cases hold-cost hold-cost-cases $(ECO_SIGNOFF_PARASITICS)
 
-eco1-signoff: eco1-checks eco1-signoff-run
+eco1-signoff:
+	$(MAKE) -j1 eco1
+	$(MAKE) -j2 eco1-checks eco1-signoff-run
 
 # design and bench of the patched RTL, for every landing
 eco1-function: eco1-src
