@@ -338,7 +338,12 @@ run of the testbench, selected with ``+test=NAME``.
        with ``core_rsp_error`` for a parity reason, where the events leave
        L3, ahead of the queue. The queue's drop rule is given in the
        specification as a known limitation of the counters and the log.
-     - ``test=repeat_flag`` (the queue filled by two hard faults)
+     - Not covered by a run: no run of the testbench can fill the queue,
+       for the reason given in the specification's Recovery controller
+       section. The equivalence of R13 with the RTL shows that the flag
+       takes the L3 decision and not the queue's output, and
+       ``test=repeat_flag`` checks COUNT_REPEAT and the log against the
+       error responses of four back-to-back loads of one stuck line.
    * - E5
      - The plan put the register documents in the ECO's patch, which is
        applied only to a copy, so the interface manual would still say that

@@ -1007,12 +1007,13 @@ Only the data event of a pair can be dropped. An event that comes alone in
 its lookup, such as every repeated tag parity error, always has room. The
 queue fills only when lookups with two events come faster than the log takes
 them. Three of them in consecutive cycles fill an empty queue, and a fourth in
-the next cycle loses its data event. For example, hard faults in a data way
-and in a tag way of the same sets can make back-to-back loads give two events
-each. If the fourth of them is a replay that finds its data parity error
-again, the load ends with ``core_rsp_error``, while COUNT_DATA, COUNT_REPEAT
-and the log miss the event. In release 1.2 repeat_seen is still set, because
-it is taken from the load's response ahead of the queue.
+the next cycle loses its data event. Errors that arise in resident lines, in
+a tag way and in a data way of the same sets, can do this on back-to-back
+loads. If the fourth of them
+is a replay that finds its data parity error again, the load ends with
+``core_rsp_error``, while COUNT_DATA, COUNT_REPEAT and the log miss the event.
+In release 1.2 repeat_seen is still set, because it is taken from the load's
+decision ahead of the queue.
 
 Where requests meet
 -------------------

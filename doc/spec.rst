@@ -508,12 +508,22 @@ and the cache's own handling of the error is not affected.
 Only the data event of a pair can be dropped, so a repeated tag parity error,
 which always comes alone, is always logged. The queue fills only when lookups
 with two events outrun the log. Three of them in consecutive cycles fill an
-empty queue, and a fourth in the next cycle loses its data event. Two hard
-faults, one in a data way and one in a tag way of the same sets, can do this
-on back-to-back loads. A replay that finds its data parity error again as the
-fourth such lookup then ends its load with ``core_rsp_error``, while
-COUNT_DATA, COUNT_REPEAT and the log miss the event. Release 1.2 changes only
-metal and leaves the queue as it is, and its flag is taken ahead of the queue.
+empty queue, and a fourth in the next cycle loses its data event. Errors that
+arise in resident lines, in a tag way and in a data way of the same sets, can
+do this on back-to-back loads. A replay that finds its data parity error again as the fourth such
+lookup then ends its load with ``core_rsp_error``, while COUNT_DATA,
+COUNT_REPEAT and the log miss the event. Release 1.2 changes only metal and
+leaves the queue as it is, and its flag is taken ahead of the queue.
+
+No testbench run reaches the drop. The testbench makes parity errors only by
+injection into a fill, and a lookup clears the ways whose errors it finds. A
+lookup with two events therefore uses up one injected tag way and one
+injected data way, and such a way lasts only while its fill buffer is held by
+the loads that wait on it. With four fill buffers at most two such lookups
+can come without a write-back between them, and each write-back leaves four
+cycles in which the queue drains, so the queue holds at most three events.
+Errors that arise in a line after its fill are not bound this way, so the
+rule stands as a limitation that is listed and not shown by a run.
 
 Hard-fault flag
 ~~~~~~~~~~~~~~~
