@@ -16,3 +16,20 @@ vologda_l1d,setup_slack_ns,0.910757
 vologda_l1d,synth_cells,31680
 vologda_l1d,timed_endpoints,53501
 vologda_l1d,wire_length_um,3.42995e+06
+vologda_l1d_eco1,bench_load_hit_latency_cycles,4
+vologda_l1d_eco1,bench_load_hits_per_cycle,1
+vologda_l1d_eco1,bench_workload_end_ns,27819.7
+vologda_l1d_eco1,bench_workload_start_ns,10762.1
+vologda_l1d_eco1,cell_area_um2,810957
+vologda_l1d_eco1,core_area_um2,3.09412e+06
+vologda_l1d_eco1,die_area_um2,3.25293e+06
+vologda_l1d_eco1,excepted_endpoints,5616
+vologda_l1d_eco1,exceptions,7
+vologda_l1d_eco1,hold_slack_ns,0.079636
+vologda_l1d_eco1,max_delays_ns,8.333
+vologda_l1d_eco1,period_ns,8.333
+vologda_l1d_eco1,power_mw,89.9605
+vologda_l1d_eco1,setup_slack_ns,0.910757
+vologda_l1d_eco1,synth_cells,31733
+vologda_l1d_eco1,timed_endpoints,53507
+vologda_l1d_eco1,wire_length_um,3.4328e+06
