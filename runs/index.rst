@@ -313,10 +313,21 @@ router's count after detailed routing.
      - 0
      - 810,957
      - r11_release_1_1
+   * - R13
+     - R12 with release 1.2's metal-only change on 15 spare cells (patched
+       RTL of eco/)
+     - filled GDS, whole sign-off and release run
+     - +0.911
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 810,957
+     - r13_release_1_2
 
-runs/signoff.csv holds the main figures of the whole sign-off run of R12. It
-is written by ``signoff run signoff/vologda_l1d.toml --record`` and must not
-be edited. Each later whole run compares its figures with it.
+runs/signoff.csv holds the main figures of the whole sign-off runs of R12
+(``vologda_l1d``) and R13 (``vologda_l1d_eco1``). It is written by ``signoff
+run`` with ``--record`` and must not be edited. Each later whole run compares its figures with it.
 
 Synthesis trials, the cell count and the choice of SB_DEPTH are recorded in
 r01_trial_synthesis.
