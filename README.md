@@ -20,6 +20,25 @@ Signal wires and fill are not drawn.
 
 ## Status
 
+Release 1.2 is layout R13, built by commit 0d3bd24. It adds STATUS[3]
+repeat_seen and CONTROL[3] clear_repeat, the hard-fault flag of the safety
+software, to release 1.1 by a change of Metal1 to Metal4 and Via1 to Via3 on
+R12's spare cells. The RTL and testbench of release 1.1 stay as they are,
+and their change is a patch in eco/ that make applies to a copy. `make
+signoff-r13` ran from a clean clone of 0d3bd24 with an empty build folder
+(`make signoff` runs it beside `make signoff-r12`). It built R12 and then
+R13 (`make eco1`), ran the project's checks on R13 and the whole sign-off.
+That run ended **SIGNOFF PASS** on `vologda_l1d_eco1`: 30 checks passed and
+none failed (rebuilt, levels, faults and record had nothing to judge),
+every project check on R13 passed, and it recorded R13's figures in
+runs/signoff.csv. The release run (`--release`) on the same build then ended
+**SIGNOFF PASS**: 31 checks passed and the record compared equal. R12, run
+from a clean clone of f920b6d whose R12 inputs are those of 0d3bd24, still
+ends SIGNOFF PASS on `vologda_l1d` (30 passed, record equal), and its final
+DEF equals release 1.1's. The R12 column of the table below is release
+1.1's (commit 439c375), and the R13 column comes from the run of 0d3bd24.
+Its record is [runs/r13_release_1_2.rst](runs/r13_release_1_2.rst).
+
 Release 1.1 is layout R12, built by commit 439c375. `make signoff` from a
 clean clone of that commit, with an empty build folder, ended **SIGNOFF
 PASS** on `vologda_l1d`: 29 checks passed and none failed (frozen, rebuilt,
@@ -45,6 +64,7 @@ of sg13g2_buf_16 taps, and hold cells stay off paths under a setup aim of
 |---|---|---|---|
 | 1.0 | 91b06f9 | R11 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.1 | 439c375 | R12 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
+| 1.2 | 0d3bd24 | R13 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 
 One item stands in signoff/pending, and the design is not signed off on it:
 timing with the metal fill. The fill is drawn into the GDS alone, and the
@@ -61,42 +81,59 @@ by 1436.40 um (3.253 mm2) with a core of 2224.32 by 1391.04 um (1.6:1) at
 52.97% starting utilization. SB_DEPTH is 16, the depth nearest 30,000 logic
 cells.
 
-| Targets against results | Target | Result | Run |
-|---|---|---|---|
-| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | sign-off R12 |
-| Longest load-hit latency | at most 5 cycles | 4 | sign-off R12 |
-| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | pass, gate simulation pass | sign-off R12 |
-| Mutants caught, all modules / control logic | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off R12 |
-| Line and branch coverage | 90% | 99.1%, 98.4% | sign-off R12 |
-| Logic cells (no buffers or ties) | about 30,000 (at most 45,000) | 30,179 | sign-off R12 |
-| Die area | 3,252,000 to 3,254,000 um2 | 3,252,929 um2 | sign-off R12 |
-| Starting and final utilization | 53% | 52.97%, 58.00% | R12 |
-| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.911 ns, worst hold +0.080 ns | sign-off R12 |
-| Timing with the metal fill (own extraction at nominal RC) | no negative slack | setup +0.927 ns with fill, +0.914 ns without; hold +0.083 ns | R12, own check |
-| Transitions on data and clock paths, every mode and corner | 0.6 ns, 0.2 ns | pass; on its parasitics the worst are 0.539 ns and 0.161 ns (slow) | sign-off R12 |
-| Slew at every clock-network pin, every mode and corner | at most 0.2 ns | 0.150 ns at the slow corner, on the flow's extraction | R12, own check |
-| Clock insertion and skew, slow / typical / fast | 1.85 / 1.20 / 0.85 ns, 0.20 / 0.15 / 0.10 ns | 1.787 / 1.154 / 0.804 ns, 0.196 / 0.124 / 0.093 ns | R12, own check |
-| Macro clock against its driving and capturing registers | 0.10 / 0.08 / 0.06 ns | 0.065 / 0.048 / 0.034 ns | R12, own check |
-| Setup slack through any hold cell | at least 1.0 ns | +2.341 ns, 587 hold cells | R12, own check |
-| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | sign-off R12 |
-| Equivalence with the synthesized netlist and the RTL | proved | pass | sign-off R12 |
-| Clock-domain crossings | listed schemes | pass, 79 crossings | sign-off R12 |
-| Global route | no overflow | 0 | R12 |
-| Routing, opens and shorts, antennas | none | pass, 0 router violations | sign-off R12 |
-| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.81% (VDD), 0.79% (VSS) | sign-off R12 |
-| Power on the back-to-back workload, typical corner | | 89.96 mW | sign-off R12 |
-| LVS of the filled GDS | clean | pass | sign-off R12 |
-| DRC of the filled GDS, metal, TopMetal2 and active fill | clean | pass, TopMetal2 41.8% | sign-off R12 |
-| TopMetal2 spacing (TM2.bR) of fill and the chip's supply lines, taps on their own lines | held | pass | R12, own check |
-| Decap share of empty row sites | at least 50% | 60.0% | R12, own check |
-| Spare-cell groups | 2% of cell area, 150 um | 2.49%, 146.5 um | R12, own check |
-| Scan shift through every chain | 8 chains | 8 of 8 on the final netlist | R12, own check |
-| Control outputs known after reset, four-state | none unknown | none unknown (RTL, synthesized and final netlists) | R12, own check |
-| Memory BIST test on the final netlist, and with a fault in each macro type | pass, and fail | pass; 3 of 3 faults found | R12, own check |
-| Macro and clock-gate pin checks | pass, and fail on mutants 13 to 15 | pass on RTL and both netlists; 3 of 3 | R12, own check |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | R12, own check |
+| Targets against results | Target | R12, release 1.1 | R13, release 1.2 | Run |
+|---|---|---|---|---|
+| Load hits per cycle, back-to-back workload | 1.0 | 1.0 | 1.0 | sign-off R12 and R13 |
+| Longest load-hit latency | at most 5 cycles | 4 | 4 | sign-off R12 and R13 |
+| Testbench runs on the RTL, and on both netlists (gate simulation) | all pass | pass, gate simulation pass | pass, 12 runs with test=repeat_flag; gate simulation pass | sign-off R12 and R13 |
+| Mutants caught, all modules / control logic | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | 26 of 30 (86.7%) / 20 of 20 | sign-off R12 and R13 |
+| Line and branch coverage | 90% | 99.1%, 98.4% | 99.1%, 98.6% | sign-off R12 and R13 |
+| Logic cells (no buffers or ties) | about 30,000 (at most 45,000) | 30,179 | 30,266 (patched synthesis) | sign-off R12 and R13 |
+| Die area | 3,252,000 to 3,254,000 um2 | 3,252,929 um2 | 3,252,929 um2 | sign-off R12 and R13 |
+| Starting and final utilization | 53% | 52.97%, 58.00% | 52.97%, 58.00% | R12 and R13 |
+| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.911 ns, worst hold +0.080 ns | worst setup +0.911 ns, worst hold +0.080 ns | sign-off R12 and R13 |
+| Timing with the metal fill (own extraction at nominal RC) | no negative slack | setup +0.927 ns with fill, +0.914 ns without; hold +0.083 ns | setup +0.927 ns with fill, +0.914 ns without; hold +0.083 ns | R12 and R13, own check |
+| Transitions on data and clock paths, every mode and corner | 0.6 ns, 0.2 ns | pass; on its parasitics the worst are 0.539 ns and 0.161 ns (slow) | pass | sign-off R12 and R13 |
+| Slew at every clock-network pin, every mode and corner | at most 0.2 ns | 0.150 ns at the slow corner, on the flow's extraction | 0.150 ns at the slow corner | R12 and R13, own check |
+| Clock insertion and skew, slow / typical / fast | 1.85 / 1.20 / 0.85 ns, 0.20 / 0.15 / 0.10 ns | 1.787 / 1.154 / 0.804 ns, 0.196 / 0.124 / 0.093 ns | 1.787 / 1.154 / 0.804 ns, 0.196 / 0.124 / 0.093 ns | R12 and R13, own check |
+| Macro clock against its driving and capturing registers | 0.10 / 0.08 / 0.06 ns | 0.065 / 0.048 / 0.034 ns | 0.065 / 0.048 / 0.034 ns | R12 and R13, own check |
+| Setup slack through any hold cell | at least 1.0 ns | +2.341 ns, 587 hold cells | +2.341 ns, 587 hold cells | R12 and R13, own check |
+| Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | pass | sign-off R12 and R13 |
+| Equivalence with the synthesized netlist and the RTL | proved | pass | pass (patched RTL and its synthesis) | sign-off R12 and R13 |
+| Clock-domain crossings | listed schemes | pass, 79 crossings | pass, 79 crossings | sign-off R12 and R13 |
+| Global route | no overflow | 0 | 0 (changed nets only) | R12 and R13 |
+| Routing, opens and shorts, antennas | none | pass, 0 router violations | pass, 0 router violations | sign-off R12 and R13 |
+| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.81% (VDD), 0.79% (VSS) | 0.81% (VDD) | sign-off R12 and R13 |
+| Power on the back-to-back workload, typical corner |  | 89.96 mW | 89.96 mW | sign-off R12 and R13 |
+| LVS of the filled GDS | clean | pass | pass | sign-off R12 and R13 |
+| DRC of the filled GDS, metal, TopMetal2 and active fill | clean | pass, TopMetal2 41.8% | pass, TopMetal2 41.8% | sign-off R12 and R13 |
+| TopMetal2 spacing (TM2.bR) of fill and the chip's supply lines, taps on their own lines | held | pass | pass | R12 and R13, own check |
+| Decap share of empty row sites | at least 50% | 60.0% | 60.0% | R12 and R13, own check |
+| Spare-cell groups | 2% of cell area, 150 um | 2.49%, 146.5 um | 2.47%, 146.5 um, 15 cells in use counted out | R12 and R13, own check |
+| Scan shift through every chain | 8 chains | 8 of 8 on the final netlist | 8 of 8, chain 4 with 919 flops | R12 and R13, own check |
+| Control outputs known after reset, four-state | none unknown | none unknown (RTL, synthesized and final netlists) | none unknown (patched RTL, synthesized and final netlists) | R12 and R13, own check |
+| Memory BIST test on the final netlist, and with a fault in each macro type | pass, and fail | pass; 3 of 3 faults found | pass on the final and synthesized netlists; faults run on R12 | R12 and R13, own check |
+| Macro and clock-gate pin checks | pass, and fail on mutants 13 to 15 | pass on RTL and both netlists; 3 of 3 | pass on the patched RTL and both netlists; mutants run on R12 | R12 and R13, own check |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | built and checked, in build/eco1/handoff/ | R12 and R13, own check |
+| Metal-only change: cells added, removed, moved and resized; nets routed again | 0; at most 50 (bound from the mapping) | | 0, 0, 0, 0; 39 | sign-off R13, frozen check |
 
 Open items and what was not run:
+
+- Release 1.2 takes the event's cycle of "an event in the cycle of the
+  clear" to be the load's L3 cycle, in which the decision is made, as the
+  specification says. A CONTROL[3] write carried out in the response cycle
+  itself therefore clears the flag. The testbench's first version of that
+  check, written from the plan, expected the flag to stay set there and
+  failed. Keeping it set would need one more spare flop, and the point is
+  open for a decision. The record of R13 gives the details.
+- No testbench run can fill the event queue, so its drop rule (review row
+  E4) and the flag's independence of it are shown by the equivalence of R13
+  with the RTL and by reasoning in the specification, not by a run.
+- None of the sign-off's 50 mutants of the patched RTL fell on the new
+  lines. 21 hand-made mutants of them were run once outside make: 20 were
+  caught and the survivor is equivalent.
+- ID and CONFIG are the same in both releases, so software cannot tell
+  release 1.1, whose STATUS[3] reads 0, from release 1.2.
 
 - Timing with the metal fill stands in signoff/pending as a limit of the
   sign-off, covered by the own check above. The specification's per-layer
@@ -139,12 +176,22 @@ coverage), the flow through placement with its floorplan and scan checks, the
 equivalence of the placed netlist with the RTL, the early sign-off of the
 placed design, the scan shift through every chain, the four-state reset check
 of the RTL and both netlists, the memory BIST test of the placed netlist and
-the macro-pin checks with their cases, in about 20 minutes. `make signoff`
+the macro-pin checks with their cases, and the design and bench checks of
+release 1.2's patched RTL and testbench (`make eco1-function`), in about 20
+minutes. `make signoff`
 rebuilds everything from the RTL to the filled GDS and the hand-off views
 (`make handoff`, in build/handoff/), runs the project's own checks on them,
 then every check of the sign-off command, and last the clock-tree and
 hold-cell checks on the sign-off's parasitics; `SIGNOFF_RECORD=--record`
-writes the run's figures to runs/signoff.csv. `make model` runs the protocol
+writes the run's figures to runs/signoff.csv. It does so for release 1.1's
+layout R12 and, beside it, for release 1.2's R13: `make eco1` applies the
+patches of eco/ to a copy of the RTL and testbench, synthesizes the copy,
+and changes R12's final database on its spare cells (eco/connect.tcl,
+eco/route.tcl), and `make eco1-signoff` runs the project's checks, the hand-off
+views (in build/eco1/handoff/) and the sign-off on R13 with
+signoff/vologda_l1d_eco1.toml (`ECO_SIGNOFF_RECORD=--record` records it).
+Release 1.1 and 1.2 were built with `PNR_THREADS=8`, and the layout is the
+same only at that thread count. `make model` runs the protocol
 models and `make mutant-proof` the proof of mutant 19, which CI does not
 run. Build results go to build/, and each flow stage is redone only when the
 content of its inputs changes.
