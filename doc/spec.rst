@@ -1276,12 +1276,17 @@ at the port registers.
        derate on about 1 ns of clock tree, 0.8 ns remains, so nothing but a
        short wire may stand between A_DOUT and its capture register.
    * - Macro inputs (L1)
-     - Setup at the macro is 0.3 to 0.85 ns by slew. With the 5% derate on
-       about 1.45 ns of clock tree that the request register and A_CLK do
-       not share, the 0.1 ns offset that the tree allows between them and
-       5% on the data, (8.333 - 0.25 - 0.85 - 0.15 - 0.1 - 0.4) / 1.05
-       leaves about 6.3 ns from the request register through the arbiter
-       to the pins, up to 1 mm away.
+     - For data edges up to 0.6 ns and clock edges up to 0.2 ns, the enables
+       (A_MEN, A_WEN, A_REN) need up to 0.97 ns of setup, at a 0.6 ns edge,
+       and up to 0.58 ns of hold (0.35 ns at the fast corner). The address,
+       write data and bit mask (A_ADDR, A_DIN, A_BM) have a negative setup
+       time of -0.99 to -0.05 ns and a hold time of up to 1.11 ns (0.50 ns
+       at the fast corner), so the enables set the budget. With the 5%
+       derate on about 1.45 ns of clock tree that the request register and
+       A_CLK do not share, the 0.1 ns offset that the tree allows between
+       them and 5% on the data, (8.333 - 0.25 - 0.97 - 0.15 - 0.1 - 0.4) /
+       1.05 leaves about 6.2 ns from the request register through the
+       arbiter to the pins, up to 1 mm away.
    * - L3
      - (8.333 - 0.25 - 0.3 - 0.1) / 1.05 - 0.4 ns of clock to output gives
        about 6.9 ns of logic and wire. The store-buffer branch is the

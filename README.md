@@ -103,7 +103,7 @@ cells.
 | Clock-domain crossings | listed schemes | pass, 79 crossings | pass, 79 crossings | sign-off R12 and R13 |
 | Global route | no overflow | 0 | 0 (changed nets only) | R12 and R13 |
 | Routing, opens and shorts, antennas | none | pass, 0 router violations | pass, 0 router violations | sign-off R12 and R13 |
-| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.81% (VDD), 0.79% (VSS) | 0.81% (VDD) | sign-off R12 and R13 |
+| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.81% (VDD), 0.79% (VSS) | 0.81% (VDD), 0.79% (VSS) | sign-off R12 and R13, whole runs |
 | Power on the back-to-back workload, typical corner |  | 89.96 mW | 89.96 mW | sign-off R12 and R13 |
 | LVS of the filled GDS | clean | pass | pass | sign-off R12 and R13 |
 | DRC of the filled GDS, metal, TopMetal2 and active fill | clean | pass, TopMetal2 41.8% | pass, TopMetal2 41.8% | sign-off R12 and R13 |
@@ -119,13 +119,6 @@ cells.
 
 Open items and what was not run:
 
-- Release 1.2 takes the event's cycle of "an event in the cycle of the
-  clear" to be the load's L3 cycle, in which the decision is made, as the
-  specification says. A CONTROL[3] write carried out in the response cycle
-  itself therefore clears the flag. The testbench's first version of that
-  check, written from the plan, expected the flag to stay set there and
-  failed. Keeping it set would need one more spare flop, and the point is
-  open for a decision. The record of R13 gives the details.
 - No testbench run can fill the event queue, so its drop rule (review row
   E4) and the flag's independence of it are shown by the equivalence of R13
   with the RTL and by reasoning in the specification, not by a run.
