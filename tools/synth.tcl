@@ -30,7 +30,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top vologda_l1d {*}$parameters {*}$sources
-read_sdc -read_dir /opt/signoff constraints/vologda_l1d.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 # Synthesis builds against a late cell derate of 15% where the SDC has 5%, so
 # that placement finds room for the wires between the north band and the spine.
