@@ -29,12 +29,13 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # equivalence with the RTL, passing on exit 0 alone
 PLACED_NETLIST ?= $(abspath build/flow/vologda_l1d_placed.v)
 EQCHECK_DIR ?= build/eqcheck
+EQCHECK_DESIGN ?= design.json
 
 equivalence-synth: $(SYNTH_NETLIST)
-	tclsh tools/eqcheck/prove.tcl $(EQCHECK_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
+	EQCHECK_DESIGN=$(EQCHECK_DESIGN) tclsh tools/eqcheck/prove.tcl $(EQCHECK_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 
 equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	tclsh tools/eqcheck/prove.tcl $(EQCHECK_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages
+	EQCHECK_DESIGN=$(EQCHECK_DESIGN) tclsh tools/eqcheck/prove.tcl $(EQCHECK_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages
 
 FORCE:
 

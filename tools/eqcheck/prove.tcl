@@ -2,7 +2,10 @@ package require json
 lassign $argv folder netlist stages
 
 source [file join [file dirname [info script]] .. libraries.tcl]
-set design [json::json2dict [read [open design.json]]]
+# The reference is the RTL that the design description lists, which for a
+# grade of a patched release is the patched copy.
+set description [expr {[info exists ::env(EQCHECK_DESIGN)] ? $::env(EQCHECK_DESIGN) : "design.json"}]
+set design [json::json2dict [read [open $description]]]
 set top [dict get $design top]
 
 # The checker refuses paths through links and inputs beside the job, so the
