@@ -6,6 +6,12 @@ if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
 
+# The clk period of func and mbist, which a speed grade sets before it reads
+# this file.
+if {![info exists clk_grade_period]} {
+  set clk_grade_period 8.333
+}
+
 # periods and port budgets, every port at half its period in shift
 if {$sdc_mode eq "shift"} {
   set clk_period 40.0
@@ -13,7 +19,7 @@ if {$sdc_mode eq "shift"} {
   set core_delay 20.0
   set axi_delay 20.0
 } else {
-  set clk_period 8.333
+  set clk_period $clk_grade_period
   set reg_clk_period 33.333
   set core_delay 3.3
   set axi_delay 4.6
@@ -109,14 +115,14 @@ set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 # Both resets are asserted asynchronously and released through two-flop
 # synchronizers, and test_mode takes them straight to every flop. A bound of
 # one clk period keeps the reset tree short without a clock relation.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_grade_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clock crossings
 # clk and reg_clk are asynchronous. Every crossing ends in a synchronizer or
 # carries data that the handshake holds still, so it is bounded by one clk
 # period and has no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

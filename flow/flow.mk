@@ -2,6 +2,14 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_STAGE := ihp-sg13g2/vologda_l1d/base
+# layout settings, and a grade's own settings and hooks, which its placement
+# and its tree follow
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
+FLOW_EXTRA_SOURCES ?=
+FLOW_TREE_SOURCES ?=
+# constraints of the modes for the checks of the final layout
+MODE_SDC_DIR ?= $(FLOW_ROOT)/constraints
+POWER_SOURCES ?= $(FLOW_ROOT)/signoff/power_sources.toml
 FLOW_REPORTS := $(FLOW_WORK)/reports/$(FLOW_STAGE)
 FLOW_DEF := $(FLOW_WORK)/vologda_l1d_placed.def
 FLOW_NETLIST := $(FLOW_WORK)/vologda_l1d_placed.v
@@ -17,10 +25,12 @@ FINAL_GDS := $(FLOW_WORK)/vologda_l1d_final.gds
 ROUTED_PICTURE := $(FLOW_WORK)/layout_routed.png
 KLAYOUT_EXE ?= klayout
 PLACE_HOOKS := outline tracks route_layers scan_swap pins macros rows pin_cells pdn scan_stitch place_repair checks
-FLOW_SOURCES := $(foreach hook,$(PLACE_HOOKS),$(FLOW_DIR)/$(hook).tcl) $(FLOW_DIR)/config.mk $(FLOW_DIR)/pin_order.txt
+FLOW_SOURCES := $(foreach hook,$(PLACE_HOOKS),$(FLOW_DIR)/$(hook).tcl) $(FLOW_DIR)/config.mk $(FLOW_DIR)/pin_order.txt \
+  $(FLOW_EXTRA_SOURCES)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(PNR_THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
@@ -53,12 +63,12 @@ $(FLOW_DEF) $(FLOW_NETLIST) &: $(FLOW_STAMPS)/place.sha256
 flow-place: $(FLOW_DEF)
 
 floorplan-check: $(FLOW_DEF)
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_DEF) --config $(FLOW_DIR)/config.mk \
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_DEF) --config $(FLOW_CONFIG) \
 	  --pin-order $(FLOW_DIR)/pin_order.txt --outline $(FLOW_REPORTS)/outline.txt
 
 floorplan-cases:
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --cases $(FLOW_ROOT)/tests/cases/floorplan \
-	  --config $(FLOW_DIR)/config.mk --pin-order $(FLOW_DIR)/pin_order.txt
+	  --config $(FLOW_CONFIG) --pin-order $(FLOW_DIR)/pin_order.txt
 
 flow-ci: floorplan-check floorplan-cases layout-cases
 
@@ -82,7 +92,7 @@ flow-picture: $(FLOW_PICTURE)
 # to route.mk starts again from the clock tree.
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_DEF) FORCE
 	@$(call flow_stamp,$(FLOW_DEF) $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_tree.tcl $(FLOW_DIR)/spares.tcl \
-	  $(FLOW_DIR)/clock_trunk.tcl $(FLOW_ROOT)/tools/trunk_routing.tcl $(FLOW_DIR)/tree_repair.tcl)
+	  $(FLOW_DIR)/clock_trunk.tcl $(FLOW_ROOT)/tools/trunk_routing.tcl $(FLOW_DIR)/tree_repair.tcl $(FLOW_TREE_SOURCES))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	$(ORFS) do-4_1_cts do-4_cts
@@ -133,8 +143,8 @@ CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) 
 layout-check: $(FINAL_DEF) $(FINAL_GDS)
 	python3 $(FLOW_ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
 	  --outline $(FLOW_REPORTS)/outline.txt --lines $(FLOW_DIR)/supply_lines.txt \
-	  --sources $(FLOW_ROOT)/signoff/power_sources.toml
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_DIR)/config.mk \
+	  --sources $(POWER_SOURCES)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \
 	  --pin-order $(FLOW_DIR)/pin_order.txt --only pins
 
 layout-cases:
@@ -143,7 +153,7 @@ layout-cases:
 clock-slew: $(FINAL_DEF)
 	set -o pipefail; for mode in func shift mbist; do \
 	  for corner in slow typ fast; do \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC_DIR=$(FLOW_ROOT)/constraints $(CLOCK_SLEW) \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC_DIR=$(MODE_SDC_DIR) $(CLOCK_SLEW) \
 	      | grep "^clock slew" || exit 1; \
 	  done; \
 	done
@@ -169,9 +179,12 @@ FINAL_SPEF_fast ?= $(FINAL_SPEF)
 CLOCK_INSERTION_TARGET ?= slow 1.85 typ 1.20 fast 0.85
 CLOCK_SKEW_TARGET ?= slow 0.20 typ 0.15 fast 0.10
 CLOCK_MACRO_OFFSET_TARGET ?= slow 0.10 typ 0.08 fast 0.06
+# A grade whose macros are clocked ahead of the registers gives the window of
+# their lead per corner instead, as "slow MIN MAX typ MIN MAX fast MIN MAX".
+CLOCK_MACRO_WINDOW ?=
 CLOCK_TREE_WORK ?= $(FLOW_REPORTS)/clock_tree
 CLOCK_TREE = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) CLOCK_MODE=func \
-  CLOCK_SDC_DIR=$(FLOW_ROOT)/constraints $(PICTURE_EXE) -no_init -threads 2 -exit $(FLOW_ROOT)/scripts/clock_tree.tcl
+  CLOCK_SDC_DIR=$(MODE_SDC_DIR) $(PICTURE_EXE) -no_init -threads 2 -exit $(FLOW_ROOT)/scripts/clock_tree.tcl
 
 # Only func is measured. Shift opens every clock gate, which moved no
 # arrival of release 1.0 at any corner.
@@ -180,31 +193,42 @@ clock-tree: $(FINAL_DEF)
 	status=0; \
 	$(foreach corner,slow typ fast,CLOCK_CORNER=$(corner) CLOCK_SPEF=$(FINAL_SPEF_$(corner)) \
 	  CLOCK_INSERTION_TARGET="$(CLOCK_INSERTION_TARGET)" CLOCK_SKEW_TARGET="$(CLOCK_SKEW_TARGET)" \
-	  CLOCK_MACRO_OFFSET_TARGET="$(CLOCK_MACRO_OFFSET_TARGET)" \
+	  CLOCK_MACRO_OFFSET_TARGET="$(CLOCK_MACRO_OFFSET_TARGET)" CLOCK_MACRO_WINDOW="$(CLOCK_MACRO_WINDOW)" \
 	  $(CLOCK_TREE) > $(CLOCK_TREE_WORK)/$(corner).log || status=1; \
 	  grep "^clock tree" $(CLOCK_TREE_WORK)/$(corner).log || status=1;) \
 	exit $$status
 
-# The case sets targets that the tree cannot meet, so the script must fail
-# and name every figure that its expect line lists.
-CLOCK_TREE_CASE := $(FLOW_ROOT)/tests/cases/clock_tree/targets.env
+# Each case sets targets that the tree cannot meet, so the script must fail
+# on exactly the figures that its expect line lists. The targets are cleared
+# before a case is read, so that a window given to make never reaches a case
+# that sets none.
+CLOCK_TREE_CASES := $(sort $(wildcard $(FLOW_ROOT)/tests/cases/clock_tree/*.env))
 
 clock-tree-cases: $(FINAL_DEF)
 	mkdir -p $(CLOCK_TREE_WORK)
-	set -a; . $(CLOCK_TREE_CASE); set +a; \
-	CLOCK_CORNER=slow CLOCK_SPEF=$(FINAL_SPEF_slow) $(CLOCK_TREE) > $(CLOCK_TREE_WORK)/case.log; status=$$?; \
-	grep "^clock tree" $(CLOCK_TREE_WORK)/case.log; \
-	expect=$$(sed -n 's/^# expect: //p' $(CLOCK_TREE_CASE)); \
-	if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -qF "fail on $$expect" $(CLOCK_TREE_WORK)/case.log; then \
-	  echo "0 passed, 1 failed"; exit 1; \
-	fi; \
-	echo "1 passed, 0 failed"
+	passed=0; failed=0; \
+	for env_file in $(CLOCK_TREE_CASES); do \
+	  log=$(CLOCK_TREE_WORK)/case_$$(basename $$env_file .env).log; \
+	  ( unset CLOCK_INSERTION_TARGET CLOCK_SKEW_TARGET CLOCK_MACRO_OFFSET_TARGET CLOCK_MACRO_WINDOW; \
+	    set -a; . $$env_file; set +a; \
+	    CLOCK_CORNER=slow CLOCK_SPEF=$(FINAL_SPEF_slow) $(CLOCK_TREE) ) > $$log; status=$$?; \
+	  grep "^clock tree" $$log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$env_file); \
+	  if [ $$status -ne 0 ] && [ -n "$$expect" ] && grep -qxF "clock tree: slow func fail on $$expect" $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "clock tree case $$(basename $$env_file): no fail on exactly $$expect"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # setup slack aim through hold cells, in ns, as the flow's hold repair keeps it
 HOLD_SETUP_AIM ?= $(shell sed -n 's/^export HOLD_SETUP_AIM = //p' $(FLOW_DIR)/route.mk)
 HOLD_COST_WORK ?= $(FLOW_REPORTS)/hold_cost
 HOLD_COST = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(FINAL_SPEF_slow) \
-  HOLD_SDC_DIR=$(FLOW_ROOT)/constraints $(PICTURE_EXE) -no_init -threads 2 -exit $(FLOW_ROOT)/scripts/hold_cost.tcl
+  HOLD_SDC_DIR=$(MODE_SDC_DIR) $(PICTURE_EXE) -no_init -threads 2 -exit $(FLOW_ROOT)/scripts/hold_cost.tcl
 
 hold-cost: $(FINAL_DEF)
 	mkdir -p $(HOLD_COST_WORK)
@@ -256,7 +280,7 @@ fill-timing: $(FINAL_DEF) $(FINAL_GDS)
 	  runs=""; \
 	  for run in slow_plain slow_filled fast_plain fast_filled; do \
 	    FILL_DEF=$(FINAL_DEF) FILL_MODE=$$mode FILL_CORNER=$${run%_*} FILL_KIND=$${run#*_} \
-	      FILL_SPEF=$(FILL_WORK)/$${run#*_}.spef FILL_SDC_DIR=$(FLOW_ROOT)/constraints \
+	      FILL_SPEF=$(FILL_WORK)/$${run#*_}.spef FILL_SDC_DIR=$(MODE_SDC_DIR) \
 	      FILL_PATHS=$(FILL_WORK)/$${mode}_$$run.rpt $(FILL_TIMING) > $(FILL_WORK)/$${mode}_$$run.log & \
 	    runs="$$runs $$!"; \
 	  done; \
@@ -280,13 +304,28 @@ fill-timing-cases: $(FINAL_DEF)
 	FILL_DEF=$(FINAL_DEF) FILL_RULES=$(FILL_WORK)/case/fill.rules FILL_SPEF=$(FILL_WORK)/case/filled.spef \
 	  FILL_CORNER=slow $(FILL_TIMING) > $(FILL_WORK)/case/extract.log
 	FILL_DEF=$(FINAL_DEF) FILL_MODE=func FILL_CORNER=slow FILL_KIND=inflated FILL_SPEF=$(FILL_WORK)/case/filled.spef \
-	  FILL_SDC_DIR=$(FLOW_ROOT)/constraints FILL_PATHS=$(FILL_WORK)/case/func_slow.rpt $(FILL_TIMING) \
+	  FILL_SDC_DIR=$(MODE_SDC_DIR) FILL_PATHS=$(FILL_WORK)/case/func_slow.rpt $(FILL_TIMING) \
 	  > $(FILL_WORK)/case/func_slow.log; status=$$?; \
 	grep "^fill timing" $(FILL_WORK)/case/func_slow.log; \
 	if [ $$status -eq 0 ] || ! grep -q "worst slack -" $(FILL_WORK)/case/func_slow.log; then \
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi; \
 	echo "1 passed, 0 failed"
+
+# worst paths by stage of the pipeline, on a saved database with estimated
+# wires
+STAGE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+STAGE_WORK ?= $(FLOW_REPORTS)/stage_paths
+STAGE_MACRO_LEAD ?= 0
+
+stage-paths:
+	set -o pipefail; for mode in func mbist; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_paths.tcl RUN_LOG_NAME_STEM=stage_paths_$$mode \
+	    STAGE_ODB=$(STAGE_ODB) STAGE_MODE=$$mode STAGE_SDC_DIR=$(MODE_SDC_DIR) STAGE_WORK=$(STAGE_WORK) \
+	    STAGE_MACRO_LEAD=$(STAGE_MACRO_LEAD) | grep "^stage paths" || exit 1; \
+	done
+
+.PHONY: stage-paths
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)

@@ -3,6 +3,11 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_SPEF ?= $(FINAL_SPEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
+# constraints of the modes, under constraints/ (empty for the 120 MHz ones)
+HANDOFF_SDC_SUBDIR ?=
+HANDOFF_SDC_DIR := $(patsubst %/,%,constraints/$(HANDOFF_SDC_SUBDIR))
+HANDOFF_SDC_FILES = $(sort $(wildcard constraints/*.sdc $(HANDOFF_SDC_DIR)/*.sdc))
+HANDOFF_UNDRIVEN := $(patsubst %/,%,$(HANDOFF_WORK)/undriven/$(HANDOFF_SDC_SUBDIR))
 
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift mbist
@@ -27,7 +32,7 @@ $(HANDOFF_WORK)/layout.sha256: $(HANDOFF_GDS) FORCE
 	$(call handoff_stamp,$(HANDOFF_ODB) flow/handoff_views.tcl $(HANDOFF_LINES))
 
 $(HANDOFF_WORK)/timing.sha256: $(HANDOFF_GDS) FORCE
-	$(call handoff_stamp,$(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handoff_views.tcl constraints/*.sdc)
+	$(call handoff_stamp,$(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handoff_views.tcl $(HANDOFF_SDC_FILES))
 
 $(HANDOFF_WORK)/gds.sha256: $(HANDOFF_GDS) FORCE
 	$(call handoff_stamp,$(HANDOFF_GDS))
@@ -53,21 +58,23 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_WORK)/layout.sha256
 # The timing models read the func constraints without their input drivers,
 # because a driver in the constraints would be counted into every arc of the
 # model and again by the chip's own driver.
-$(HANDOFF_WORK)/undriven/func.sdc: $(HANDOFF_WORK)/timing.sha256
-	mkdir -p $(HANDOFF_WORK)/undriven
-	for file in constraints/*.sdc; do sed '/set_driving_cell/d' $$file > $(HANDOFF_WORK)/undriven/$$(basename $$file); done
-	! grep -l set_driving_cell $(HANDOFF_WORK)/undriven/*.sdc
+$(HANDOFF_UNDRIVEN)/func.sdc: $(HANDOFF_WORK)/timing.sha256
+	mkdir -p $(HANDOFF_UNDRIVEN)
+	for file in $(HANDOFF_SDC_FILES); do \
+	  sed '/set_driving_cell/d' $$file > $(HANDOFF_WORK)/undriven/$${file#constraints/}; \
+	done
+	! grep -l set_driving_cell $(HANDOFF_WORK)/undriven/*.sdc $(HANDOFF_UNDRIVEN)/*.sdc
 
-$(HANDOFF_DIR)/vologda_l1d_%.lib: $(HANDOFF_WORK)/timing.sha256 $(HANDOFF_WORK)/undriven/func.sdc
+$(HANDOFF_DIR)/vologda_l1d_%.lib: $(HANDOFF_WORK)/timing.sha256 $(HANDOFF_UNDRIVEN)/func.sdc
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=timing HANDOFF_CORNER=$(firstword $(subst _, ,$*)) HANDOFF_SDC=$(HANDOFF_WORK)/undriven/func.sdc \
+	HANDOFF_VIEW=timing HANDOFF_CORNER=$(firstword $(subst _, ,$*)) HANDOFF_SDC=$(HANDOFF_UNDRIVEN)/func.sdc \
 	  HANDOFF_OUTPUT=$@ $(HANDOFF_SESSION) > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 
 # constraints of each mode as timed on the final layout
 $(HANDOFF_DIR)/vologda_l1d_%.sdc: $(HANDOFF_WORK)/timing.sha256
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=constraints HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUTPUT=$@ \
+	HANDOFF_VIEW=constraints HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_OUTPUT=$@ \
 	  $(HANDOFF_SESSION) > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 

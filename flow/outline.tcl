@@ -22,11 +22,16 @@ foreach inst [$block getInsts] {
 }
 
 # core at the starting utilization and aspect ratio, on the site and row grid
+# A grade of a released outline gives its core size in CORE_SIZE instead.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $scan_area + $macro_area) * 100.0 / $::env(START_UTILIZATION)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_WIDTH_TO_HEIGHT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $::env(CORE_WIDTH_TO_HEIGHT) / $row_height)}]
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_area [expr {($cell_area + $scan_area + $macro_area) * 100.0 / $::env(START_UTILIZATION)}]
+  set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_WIDTH_TO_HEIGHT)) / $site_width)}]
+  set core_height [expr {$row_height * round($core_width / $::env(CORE_WIDTH_TO_HEIGHT) / $row_height)}]
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]

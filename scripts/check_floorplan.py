@@ -37,10 +37,16 @@ class CannotRun(Exception):
     pass
 
 
+# A grade's settings include the shared ones by their path from its own
+# folder, and its own lines come after.
 def read_settings(path):
     text = Path(path).read_text().replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
+        include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(Path(path).parent / include.group(1)))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

@@ -6,14 +6,40 @@ set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p2
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 
 # targets of this corner
+set window [expr {[info exists ::env(CLOCK_MACRO_WINDOW)] ? [string trim $::env(CLOCK_MACRO_WINDOW)] : ""}]
+set figures {insertion CLOCK_INSERTION_TARGET skew CLOCK_SKEW_TARGET}
+if {$window eq ""} {
+  lappend figures offset CLOCK_MACRO_OFFSET_TARGET
+}
 set target {}
-foreach {figure variable} {insertion CLOCK_INSERTION_TARGET skew CLOCK_SKEW_TARGET offset CLOCK_MACRO_OFFSET_TARGET} {
+foreach {figure variable} $figures {
   set values [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
   if {[catch {dict get $values $corner} value] || ![string is double -strict $value]} {
     puts "clock tree: $corner $mode, no $figure target for $corner in $variable"
     exit 1
   }
   dict set target $figure $value
+}
+
+# The window's bounds are matched as plain decimals, because string is
+# double also takes NaN, which no comparison fails.
+if {$window ne ""} {
+  set number {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)$}
+  set bounds {}
+  if {[string is list $window]} {
+    foreach {name low high} $window {
+      if {$name ni {slow typ fast} || [dict exists $bounds $name]
+          || ![regexp $number $low] || ![regexp $number $high] || [scan $low %f] > [scan $high %f]} {
+        break
+      }
+      dict set bounds $name [list [scan $low %f] [scan $high %f]]
+    }
+  }
+  if {[dict size $bounds] != 3 || [llength $window] != 9} {
+    puts "clock tree: $corner $mode, CLOCK_MACRO_WINDOW \"$window\" is not \"slow MIN MAX typ MIN MAX fast MIN MAX\" with MIN <= MAX in ns"
+    exit 1
+  }
+  lassign [dict get $bounds $corner] lead_min lead_max
 }
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -79,11 +105,18 @@ foreach macro $macros {
 }
 
 # insertion delay and skew of each clock
+# A window is given where the macros are clocked on a branch of their own
+# ahead of the registers. Their pins are then left out of the insertion
+# delay and skew, and their lead is judged against the window instead.
 set over {}
 foreach clock {clk reg_clk} {
   set registers [expr {[dict exists $sinks $clock registers] ? [dict get $sinks $clock registers] : {}}]
   set macro_pins [expr {[dict exists $sinks $clock macros] ? [dict get $sinks $clock macros] : {}}]
-  set times [dict merge $registers $macro_pins]
+  if {$window eq ""} {
+    set times [dict merge $registers $macro_pins]
+  } else {
+    set times $registers
+  }
   if {[dict size $times] == 0} {
     puts "clock tree: $corner $mode $clock has no sinks"
     exit 1
@@ -107,9 +140,13 @@ foreach clock {clk reg_clk} {
   } else {
     set targets [format "skew target %.3f ns" [dict get $target skew]]
   }
-  puts [format "clock tree: %s %s %s, %d register and %d macro sinks, earliest %.3f ns (%s), latest %.3f ns (%s), skew %.3f ns, %s, %s" \
-    $corner $mode $clock [dict size $registers] [dict size $macro_pins] $earliest $earliest_at $latest $latest_at \
-    $skew $targets $verdict]
+  if {$window eq ""} {
+    set counted [format "%d register and %d macro sinks" [dict size $registers] [dict size $macro_pins]]
+  } else {
+    set counted [format "%d register sinks, %d macro sinks left out" [dict size $registers] [dict size $macro_pins]]
+  }
+  puts [format "clock tree: %s %s %s, %s, earliest %.3f ns (%s), latest %.3f ns (%s), skew %.3f ns, %s, %s" \
+    $corner $mode $clock $counted $earliest $earliest_at $latest $latest_at $skew $targets $verdict]
 }
 
 # Registers are found through the enabled timing arcs of the mode, which
@@ -151,6 +188,37 @@ foreach macro $macro_names {
   }
   set driver_mean [mean [dict values $drivers]]
   set capture_mean [mean [dict values $captures]]
+
+  # leads on the register means
+  if {$window ne ""} {
+    lassign [arrival [get_pins $macro/A_BIST_CLK]] bist_clock bist_time
+    if {$bist_clock ne $clock} {
+      puts "clock tree: macro $macro, A_BIST_CLK on $bist_clock and A_CLK on $clock"
+      exit 1
+    }
+    set leads {}
+    foreach {pin time} [list A_CLK $macro_time A_BIST_CLK $bist_time] {
+      foreach {side mean_time} [list driving $driver_mean capturing $capture_mean] {
+        dict set leads "$macro/$pin to its $side registers" [expr {$mean_time - $time}]
+      }
+    }
+    lassign [dict values $leads] driver_lead capture_lead bist_driver_lead bist_capture_lead
+    puts [format "clock tree: macro %s %s %s, A_CLK %.3f ns, A_BIST_CLK %.3f ns, %d driving registers at %.3f ns (lead %+.3f ns, A_BIST_CLK %+.3f ns), %d capturing registers at %.3f ns (lead %+.3f ns, A_BIST_CLK %+.3f ns)" \
+      $macro $corner $mode $macro_time $bist_time [dict size $drivers] $driver_mean $driver_lead $bist_driver_lead \
+      [dict size $captures] $capture_mean $capture_lead $bist_capture_lead]
+    dict for {lead_at lead} $leads {
+      if {![info exists smallest] || $lead < $smallest} {
+        set smallest $lead
+        set smallest_at $lead_at
+      }
+      if {![info exists greatest] || $lead > $greatest} {
+        set greatest $lead
+        set greatest_at $lead_at
+      }
+    }
+    continue
+  }
+
   # an offset is the macro's arrival less the mean
   set driver_offset [expr {$macro_time - $driver_mean}]
   set capture_offset [expr {$macro_time - $capture_mean}]
@@ -166,12 +234,21 @@ foreach macro $macro_names {
 }
 
 set verdict pass
-if {abs($largest) > [dict get $target offset]} {
-  lappend over "macro offset"
-  set verdict over
+if {$window eq ""} {
+  if {abs($largest) > [dict get $target offset]} {
+    lappend over "macro offset"
+    set verdict over
+  }
+  puts [format "clock tree: %s %s macro offset, largest %+.3f ns (%s), target %.3f ns, %s" \
+    $corner $mode $largest $largest_at [dict get $target offset] $verdict]
+} else {
+  if {$smallest < $lead_min || $greatest > $lead_max} {
+    lappend over "macro offset"
+    set verdict over
+  }
+  puts [format "clock tree: %s %s macro offset, smallest lead %+.3f ns (%s), largest lead %+.3f ns (%s), window %+.3f to %+.3f ns, %s" \
+    $corner $mode $smallest $smallest_at $greatest $greatest_at $lead_min $lead_max $verdict]
 }
-puts [format "clock tree: %s %s macro offset, largest %+.3f ns (%s), target %.3f ns, %s" \
-  $corner $mode $largest $largest_at [dict get $target offset] $verdict]
 
 if {[llength $over] > 0} {
   puts "clock tree: $corner $mode fail on [join $over {, }]"
