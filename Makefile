@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
 include eco/eco.mk
+include flow/grade133/grade.mk
 -include model/model.mk
 
 help:
@@ -31,9 +32,12 @@ help:
 	@echo "make bist       memory BIST run of the testbench on the routed netlist"
 	@echo "make pin-check  checks at the macro and clock-gate pins during the testbench's runs"
 	@echo "make handoff    hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check"
-	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off, for R12 and R13"
+	@echo "make signoff    layout to the filled GDS, the project's checks on it and the whole sign-off, for R12, R13 and the 133 MHz grade"
 	@echo "make eco1       release 1.2: the metal-only change of R12 (layout R13)"
 	@echo "make eco1-signoff the project's checks and the whole sign-off of R13"
+	@echo "make grade133   release 1.3: the 133 MHz grade's layout to the filled GDS"
+	@echo "make grade133-signoff the project's checks and the whole sign-off of the grade"
+	@echo "make grade133-stages worst placed paths of the grade by pipeline stage"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make mutant-proof proof that mutant 19 (hit_way without reset) is equivalent (outside CI)"
 
@@ -57,10 +61,13 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(SIGNOFF_OUT))/vologda_l1d/parasitics/$(corner).spef)
 
-# The flow runs alone, since its stages are not safe under make -j, and R12
-# and R13 are then signed off side by side.
-signoff: flow-final
-	$(MAKE) -j2 signoff-r12 signoff-r13
+# The flows run one at a time, since their stages are not safe under make
+# -j, and R12, R13 and the 133 MHz grade are then signed off side by side.
+signoff: flow-final grade133
+	$(MAKE) -j3 signoff-r12 signoff-r13 signoff-133
+
+signoff-133: grade133
+	$(MAKE) grade133-signoff
 
 signoff-r13: flow-final
 	$(MAKE) eco1-signoff
@@ -78,9 +85,10 @@ signoff-r12: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) clock-tree clock-tree-cases hold-cost hold-cost-cases $(SIGNOFF_PARASITICS)
 
 # the landing checks
-test: function eco1-function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases
+test: function eco1-function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases \
+  grade133-place grade133-equivalence grade133-early
 
 bist-placed: place
 	$(MAKE) bist BIST_NETLIST=$(FLOW_NETLIST)
 
-.PHONY: help function place early signoff signoff-r12 signoff-r13 test bist-placed
+.PHONY: help function place early signoff signoff-r12 signoff-r13 signoff-133 test bist-placed

@@ -12,7 +12,10 @@ the changed sections of the plan. Rows E1 to E5 are the review of release
 1.2's metal-only change, by a reader who saw the requirements, the plan's
 section on it, the interface manual, the specification, the recovery
 controller, the load pipeline, the spare-cell script and the sign-off's
-notes on ECOs.
+notes on ECOs. Rows G1 to G4 are the review of release 1.3, the 133 MHz
+grade, by a reader who saw the requirements and the whole plan and
+recomputed L1, L2, L3, the port paths, hold with the macros clocked early,
+the memory BIST paths, the clock targets and the drop at 7.5 ns.
 Each row's fix is in the specification. In the last column, ``test=NAME`` is a
 run of the testbench, selected with ``+test=NAME``.
 
@@ -355,3 +358,52 @@ run of the testbench, selected with ``+test=NAME``.
        are patches.
      - The testbench of each release: release 1.1's ``test=register`` on
        R12 and release 1.2's ``test=repeat_flag`` on R13
+   * - G1
+     - L1 lacks slack, so a fallback clocks the capture registers 0.3 ns
+       late. Register skew then reaches 0.3 ns against 0.20 ns at the slow
+       corner, the latest register arrives after 1.89 ns against the 1.85 ns
+       insertion target, and L3, at about +0.06 ns at 7.5 ns by its
+       recorded worst path, has nothing to pay with. Scan hold into those
+       registers also worsens by the offset.
+     - medium
+     - No fallback. The capture registers stay on the register taps, and
+       the macros' lead lies between the least value that gives the reads
+       their margin and the most that L1 allows, with a shortfall listed as
+       a target missed. L3 gains in the grade's own synthesis and
+       placement.
+     - The specification's 133 MHz grade section (L1, L2 and L3 at 7.5 ns),
+       the stage report of the placed design (``make grade133-stages``),
+       and ``make clock-tree`` on the grade with its window, on the
+       sign-off's extraction at every corner
+   * - G2
+     - The core holds 983,602 um2 of macros and about 655,350 um2 of cells
+       at 52.97%. A new synthesis against a tighter clock usually grows, and
+       the outline script, run again, would widen the die past the die-area
+       goal for about 1,000 um2 more cells.
+     - medium
+     - The grade takes release 1.1's die and core from its settings
+       (``CORE_SIZE``), not from its netlist, and its synthesis after the
+       scan swap must total 639,900 to 670,800 um2.
+     - The floorplan check of every landing on the grade (starting
+       utilization 53% within 0.5%), and the sign-off's die-area goal
+   * - G3
+     - ``u_tag0`` (R0) has its VDDARRAY! band at y 717.88 to 736.78 um under
+       a 3 um strap at 725.83 to 728.83 um. A tag channel 10 um wider moves
+       the band up, and only 0.95 um of the strap still covers it.
+     - low
+     - The ring, the TopMetal1 straps, the taps and the corridor stay as in
+       release 1.1. A macro that moves takes its own Metal5 straps over its
+       band by release 1.1's rule, and the drop is measured again. The
+       grade moves no macro.
+     - The grid script's strap check and the sign-off's grid and drop
+       checks on the grade
+   * - G4
+     - The macros' own tap parts from the capture registers' clock near the
+       root and gives up about 0.07 ns of common-path credit, so a lead d
+       gains the reads about 1.05 d - 0.07 ns, not d. A_MEN and A_WEN need
+       up to 0.97 ns of setup at a 0.595 ns edge, which the 0.6 ns slew
+       limit allows.
+     - low
+     - The specification's budgets use both figures.
+     - The specification's L1 and L2 rows at 7.5 ns, and the sign-off's
+       final timing of L1 and L2 in func and mbist on the grade

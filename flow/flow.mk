@@ -9,6 +9,11 @@ FLOW_EXTRA_SOURCES ?=
 FLOW_TREE_SOURCES ?=
 # constraints of the modes for the checks of the final layout
 MODE_SDC_DIR ?= $(FLOW_ROOT)/constraints
+ifneq ($(FLOW_WORK),$(FLOW_ROOT)/build/flow)
+ifeq ($(FLOW_CONFIG),$(FLOW_DIR)/config.mk)
+$(error $(FLOW_WORK) is a grade's build folder: use the grade's own targets, which give its settings)
+endif
+endif
 POWER_SOURCES ?= $(FLOW_ROOT)/signoff/power_sources.toml
 FLOW_REPORTS := $(FLOW_WORK)/reports/$(FLOW_STAGE)
 FLOW_DEF := $(FLOW_WORK)/vologda_l1d_placed.def
@@ -317,12 +322,13 @@ fill-timing-cases: $(FINAL_DEF)
 STAGE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 STAGE_WORK ?= $(FLOW_REPORTS)/stage_paths
 STAGE_MACRO_LEAD ?= 0
+STAGE_SPEF_DIR ?=
 
 stage-paths:
 	set -o pipefail; for mode in func mbist; do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_paths.tcl RUN_LOG_NAME_STEM=stage_paths_$$mode \
 	    STAGE_ODB=$(STAGE_ODB) STAGE_MODE=$$mode STAGE_SDC_DIR=$(MODE_SDC_DIR) STAGE_WORK=$(STAGE_WORK) \
-	    STAGE_MACRO_LEAD=$(STAGE_MACRO_LEAD) | grep "^stage paths" || exit 1; \
+	    STAGE_MACRO_LEAD=$(STAGE_MACRO_LEAD) STAGE_SPEF_DIR=$(STAGE_SPEF_DIR) | grep "^stage paths" || exit 1; \
 	done
 
 .PHONY: stage-paths

@@ -16,7 +16,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-if {[string match *grt* $::env(STAGE_ODB)]} {
+# A routed database is timed on the sign-off's extraction of each corner.
+if {[info exists ::env(STAGE_SPEF_DIR)] && $::env(STAGE_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(STAGE_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(STAGE_SPEF_DIR)/fast_1p32V_m40C.spef
+} elseif {[string match *grt* $::env(STAGE_ODB)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -1,0 +1,103 @@
+# Release 1.3: the 133 MHz grade of release 1.2, a new layout of the patched
+# RTL in release 1.1's outline
+GRADE_DIR := flow/grade133
+GRADE_WORK := build/grade133
+GRADE_SDC_DIR := constraints/grade133
+GRADE_SYNTH := $(GRADE_WORK)/synth/vologda_l1d.v
+GRADE_FLOW_WORK := $(abspath $(GRADE_WORK))/flow
+GRADE_RESULTS := $(GRADE_FLOW_WORK)/results/$(FLOW_STAGE)
+GRADE_REPORTS := $(GRADE_FLOW_WORK)/reports/$(FLOW_STAGE)
+GRADE_DEF := $(GRADE_FLOW_WORK)/vologda_l1d_final.def
+GRADE_NETLIST := $(GRADE_RESULTS)/6_final.v
+GRADE_SIGNOFF_CONFIG := signoff/vologda_l1d_133.toml
+GRADE_SIGNOFF_OUT := $(SIGNOFF_OUT)/vologda_l1d_133
+GRADE_SIGNOFF_RUN = signoff run $(GRADE_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+# The flow copies its constraints into its results folder, where the grade's
+# file could not find the shared one that it reads, so the flow gets both in
+# one file.
+GRADE_FLOW_SDC := $(GRADE_WORK)/vologda_l1d.sdc
+
+$(GRADE_FLOW_SDC): $(GRADE_SDC_DIR)/vologda_l1d.sdc constraints/vologda_l1d.sdc
+	mkdir -p $(GRADE_WORK)
+	{ grep -v "^source .*vologda_l1d.sdc" $<; cat constraints/vologda_l1d.sdc; } > $@
+
+# The macros' clock leads the mean of their registers' clocks by a window of
+# each corner, which the specification derives.
+GRADE_CLOCK_WINDOW := slow 0.30 1.00 typ 0.00 1.00 fast 0.00 1.00
+
+# every make of the grade's layout runs with these
+GRADE_SYNTHESIS = SYNTH_DIR=$(GRADE_WORK)/synth SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(GRADE_SDC_DIR)/vologda_l1d.sdc
+GRADE_FLOW = $(GRADE_SYNTHESIS) FLOW_WORK=$(GRADE_FLOW_WORK) FLOW_CONFIG=$(abspath $(GRADE_DIR))/config.mk \
+  FLOW_EXTRA_SOURCES=$(abspath $(GRADE_DIR))/config.mk \
+  FLOW_TREE_SOURCES="$(wildcard $(abspath $(GRADE_DIR))/*.tcl) $(abspath $(GRADE_DIR))/route.mk" \
+  FLOW_SDC_FILE=$(abspath $(GRADE_FLOW_SDC)) MODE_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
+  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EQCHECK_DIR=$(GRADE_WORK)/eqcheck \
+  EQCHECK_DESIGN=$(GRADE_DIR)/design.json CLOCK_MACRO_WINDOW="$(GRADE_CLOCK_WINDOW)"
+GRADE_TESTS = $(GRADE_FLOW) TEST_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+  SCAN_DIR=$(GRADE_WORK)/scan XCHECK_DIR=$(GRADE_WORK)/xcheck BIST_DIR=$(GRADE_WORK)/bist PIN_DIR=$(GRADE_WORK)/pins
+GRADE_HANDOFF = HANDOFF_DIR=$(GRADE_WORK)/handoff HANDOFF_WORK=$(GRADE_WORK)/handoff_work HANDOFF_SDC_SUBDIR=grade133 \
+  HANDOFF_ODB=$(GRADE_RESULTS)/6_final.odb HANDOFF_SPEF=$(GRADE_RESULTS)/6_final.spef \
+  HANDOFF_GDS=$(GRADE_FLOW_WORK)/vologda_l1d_final.gds
+GRADE_SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+  FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(GRADE_SIGNOFF_OUT))/parasitics/$(corner).spef)
+
+grade133-synth: eco1-src
+	$(MAKE) --no-print-directory synth $(GRADE_SYNTHESIS)
+
+# flow through placement with the floorplan checks, equivalence of the placed
+# netlist and the early sign-off, for every landing
+grade133-place: eco1-src $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory flow-ci $(GRADE_FLOW)
+
+grade133-equivalence: grade133-place
+	$(MAKE) --no-print-directory equivalence $(GRADE_FLOW) PLACED_NETLIST=$(GRADE_FLOW_WORK)/vologda_l1d_placed.v
+
+grade133-early: grade133-place
+	$(GRADE_SIGNOFF_RUN) --early $(GRADE_FLOW_WORK)/vologda_l1d_placed.def --out $(SIGNOFF_OUT)/grade133_early
+
+# the placed design's worst paths by stage of the pipeline
+grade133-stages: grade133-place
+	$(MAKE) --no-print-directory stage-paths $(GRADE_FLOW)
+
+# layout to the filled GDS; the flow's stages are not safe under make -j
+grade133: eco1-src $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory -j1 flow-final $(GRADE_FLOW)
+
+# one stage of the flow, such as grade133-flow-cts
+grade133-flow-%: eco1-src $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory -j1 flow-$* $(GRADE_FLOW)
+
+# any other target of the flow's makefile on the grade's build, such as
+# grade133-do-clock-tree
+grade133-do-%: eco1-src $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory $* $(GRADE_FLOW)
+
+# the project's checks on the grade's layout, with the views and tests of
+# the patched design
+grade133-checks: grade133
+	$(MAKE) --no-print-directory flow-routed-picture handoff handoff-cases $(GRADE_FLOW) $(GRADE_HANDOFF)
+	python3 scripts/power_taps.py --def $(GRADE_DEF) --lines flow/supply_lines.txt --out signoff/power_sources_133.toml
+	$(MAKE) --no-print-directory $(GRADE_FLOW) layout-check clock-slew clock-slew-cases fill-timing fill-timing-cases \
+	  POWER_SOURCES=$(abspath signoff/power_sources_133.toml)
+	$(MAKE) --no-print-directory $(GRADE_TESTS) scan-shift scan-shift-cases xcheck-layout xcheck LAYOUT_NETLIST=$(GRADE_NETLIST)
+	$(MAKE) --no-print-directory $(GRADE_TESTS) bist bist-synth BIST_NETLIST=$(GRADE_NETLIST) BIST_SYNTH_NETLIST=$(GRADE_SYNTH)
+	$(MAKE) --no-print-directory $(GRADE_TESTS) pin-check
+	$(MAKE) --no-print-directory $(GRADE_TESTS) pin-check-netlist PIN_NETLIST=$(GRADE_SYNTH)
+	$(MAKE) --no-print-directory $(GRADE_TESTS) pin-check-netlist PIN_NETLIST=$(GRADE_NETLIST)
+
+# --record for the grade's run
+GRADE_SIGNOFF_RECORD ?=
+
+# the grade's sign-off, then the clock-tree and hold-cell checks on its
+# parasitics
+grade133-signoff-run: grade133
+	$(GRADE_SIGNOFF_RUN) $(GRADE_SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory $(GRADE_FLOW) clock-tree clock-tree-cases hold-cost hold-cost-cases $(GRADE_SIGNOFF_PARASITICS)
+
+grade133-signoff:
+	$(MAKE) -j1 grade133
+	$(MAKE) -j2 grade133-checks grade133-signoff-run
+
+.PHONY: grade133-synth grade133-place grade133-equivalence grade133-early grade133-stages grade133
+.PHONY: grade133-checks grade133-signoff-run grade133-signoff
