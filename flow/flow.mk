@@ -155,11 +155,13 @@ layout-check: $(FINAL_DEF) $(FINAL_GDS)
 layout-cases:
 	python3 $(FLOW_ROOT)/scripts/check_layout.py --cases $(FLOW_ROOT)/tests/cases/layout
 
+# Every mode's constraints limit clock-path slew, so a run that finds no
+# limit fails.
 clock-slew: $(FINAL_DEF)
 	set -o pipefail; for mode in func shift mbist; do \
 	  for corner in slow typ fast; do \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC_DIR=$(MODE_SDC_DIR) $(CLOCK_SLEW) \
-	      | grep "^clock slew" || exit 1; \
+	      | grep "^clock slew.*, limit " || exit 1; \
 	  done; \
 	done
 

@@ -20,7 +20,10 @@ check_placement -verbose
 # and the channels run on Metal2 and Metal4. Detailed routing closed with no
 # violation at these values.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# A grade whose channel mouths hold one more track of Metal3 than this
+# estimate allows gives its own figure in FINAL_METAL3_ADJUSTMENT.
+set_global_routing_layer_adjustment Metal3 [expr {[info exists ::env(FINAL_METAL3_ADJUSTMENT)] ? \
+  $::env(FINAL_METAL3_ADJUSTMENT) : 0.3}]
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 # A full route of the repaired design, and the antennas judged again on it.

@@ -21,22 +21,24 @@ set sdc_file [file join $::env(CLOCK_SDC_DIR) $mode.sdc]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# The limit is the one that the mode's constraints set on clock paths. A mode
-# without one is only measured.
-set limit ""
-foreach file [concat [list $sdc_file] [glob -nocomplain [file join [file dirname $sdc_file] *.sdc]]] {
+# The limit is the one that the mode's constraints set on clock paths, read
+# in the order of the files, through the files that they source from beside
+# them, so that the last setting holds. A mode without one is only measured.
+proc clock_path_limit {file limit} {
   set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*set_max_transition*-clock_path*" $line] &&
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^\]]+)\]} $line -> parts]} {
+      set limit [clock_path_limit [file join [file dirname $file] {*}$parts] $limit]
+    } elseif {[string match "*set_max_transition*-clock_path*" $line] &&
         [regexp {set_max_transition\s+(?:-\S+\s+)*([0-9][0-9.eE+-]*)} $line -> value]} {
       set limit $value
     }
   }
-  close $channel
-  if {$file eq $sdc_file && $limit ne ""} {
-    break
-  }
+  return $limit
 }
+set limit [clock_path_limit $sdc_file ""]
 
 # every pin that the clock network reaches: buffers, gates, muxes and clock pins
 set worst 0.0
