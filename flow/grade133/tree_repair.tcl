@@ -12,32 +12,38 @@ estimate_parasitics -placement
 
 # Spare flops stand alone at the ends of the channels and on the south
 # strip, where a leaf drives one or two of them over short wires. One that
-# the tree reaches before 99% of the other registers gets a buffer ahead of
-# its clock pin, which keeps it within the skew target after routing.
-set others {}
+# the tree reaches before 99% of the other registers, at the slow or at the
+# fast corner, gets a buffer ahead of its clock pin, which keeps it within
+# the skew targets after routing.
+set others {late {} early {}}
 set spares {}
 foreach pin [all_registers -clock_pins -clock clk] {
-  set name [get_full_name [$pin instance]]
   if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
     continue
   }
-  if {[string match spare_* $name]} {
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
     lappend spares $pin
   } else {
-    lappend others [get_property $pin arrival_max_rise]
+    dict lappend others late [get_property $pin arrival_max_rise]
+    dict lappend others early [get_property $pin arrival_min_rise]
   }
 }
-set others [lsort -real $others]
-set early_limit [lindex $others [expr {[llength $others] / 100}]]
+set limits {}
+foreach side {late early} {
+  set times [lsort -real [dict get $others $side]]
+  dict set limits $side [lindex $times [expr {[llength $times] / 100}]]
+}
 set balanced 0
 foreach pin $spares {
-  if {[get_property $pin arrival_max_rise] < $early_limit} {
+  if {[get_property $pin arrival_max_rise] < [dict get $limits late]
+      || [get_property $pin arrival_min_rise] < [dict get $limits early]} {
     insert_buffer -buffer_cell $::env(MACRO_BRANCH_STAGE) -load_pins [list $pin] \
       -buffer_name clock_balance -net_name clock_balance
     incr balanced
   }
 }
-puts [format "clock balance: %d spare flops before %.3f ns delayed" $balanced $early_limit]
+puts [format "clock balance: %d spare flops before %.3f ns (slow) or %.3f ns (fast) delayed" $balanced \
+  [dict get $limits late] [dict get $limits early]]
 estimate_parasitics -placement
 
 # registers that drive or capture each macro
