@@ -90,10 +90,14 @@ grade133-checks: grade133
 GRADE_SIGNOFF_RECORD ?=
 
 # the grade's sign-off, then the clock-tree and hold-cell checks on its
-# parasitics
+# parasitics, each run even where one before it fails
 grade133-signoff-run: grade133
 	$(GRADE_SIGNOFF_RUN) $(GRADE_SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory $(GRADE_FLOW) clock-tree clock-tree-cases hold-cost hold-cost-cases $(GRADE_SIGNOFF_PARASITICS)
+	status=0; \
+	for check in clock-tree clock-tree-cases hold-cost hold-cost-cases; do \
+	  $(MAKE) --no-print-directory $(GRADE_FLOW) $$check $(GRADE_SIGNOFF_PARASITICS) || status=1; \
+	done; \
+	exit $$status
 
 grade133-signoff:
 	$(MAKE) -j1 grade133
