@@ -608,6 +608,45 @@ pass line. The test checks a first run, reruns with several injection maps
 and a run after ``rst_n``, each against its expected ``mbist_fail`` and fail
 map. ``make signoff`` runs it with the views.
 
+133 MHz grade
+-------------
+
+Release 1.3 is the block for the MCU's faster part, in which ``clk`` runs at
+7.5 ns (133 MHz) in func and mbist. It has the function, registers and pins
+of release 1.2 and the outline, pin order and sides, supply pins, taps and
+TopMetal2 corridor of release 1.1, so its GDS takes the same place in the
+chip as either earlier release. ``reg_clk`` stays at 33.333 ns and the shift
+mode at 40 ns. The core's and L2's budgets at the ports stay in nanoseconds
+(3.3 ns and 4.6 ns outside the block), and the crossing bounds are 7.5 ns.
+
+Inside the block the twelve SRAM macros are clocked by a branch of their
+own, ahead of the registers that drive and capture them, which gives the
+macro reads the margin that 7.5 ns takes from them. This is internal to the
+block: the chip sees one ``clk`` pin, and the timing models give the
+insertion delay of the registers. On the final layout (run R18) the registers'
+physical insertion delay is 1.480 to 1.682 ns at the slow corner, 0.949 to 1.066 ns at
+the typical and 0.642 to 0.733 ns at the fast one, and the macros lead the mean
+of their registers by 0.450 to 0.664, 0.220 to 0.397 and 0.106 to 0.264 ns.
+
+The scan chains are stitched again by the grade's own layout, with the same
+eight chains, ports and clocks. Their lengths and first and last flops are
+in the grade's stitching report (``scan_chains.txt`` in
+``build/grade133/flow/reports/``). The hard-fault flag of release 1.2 is a
+flop of the grade's netlist, stitched by location like the others, and not a
+spare cell.
+
+The block draws 99.91 mW at the typical corner on the back-to-back hit
+workload at 7.5 ns, and its drop below the taps is 0.91% on VDD and
+0.89% on VSS against its 1.6% share (run R18). A chip that holds the sum to
+the same 1.6% keeps the rest for its grid and lines above the taps.
+
+``make grade133-signoff`` writes the grade's hand-off views into
+``build/grade133/handoff/``, with the same files and checks as those of
+release 1.1. The timing models are written from the grade's func constraints
+at 7.5 ns, each corner in a session of its own, and the mode files are
+``constraints/grade133/func.sdc``, ``shift.sdc`` and ``mbist.sdc`` as timed on
+the grade's final layout.
+
 Software
 --------
 

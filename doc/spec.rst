@@ -1203,7 +1203,9 @@ registers that capture its read data. The registers that drive its pins stand
 in the spine and the north band, on their own taps, and the builder balances
 the taps to within the skew target. The offset of a macro's A_CLK from the
 mean arrival of its driving registers and from that of its capturing registers
-is held to the target below.
+is held to the target below. The 133 MHz grade clocks the macros ahead of
+their registers on a branch of their own, and holds their lead to a window
+in place of this target (see 133 MHz grade).
 
 The targets hold the physical arrivals, without the 5% derates and without
 uncertainty, over every register and macro clock pin of ``clk``:
@@ -1415,6 +1417,187 @@ results are readable through the register port, which is the kind of
 instrument access that "System-Level Test Architectures and Standards"
 describes in its opening section. The BIST simulation runs on the final
 netlist as part of the hand-off.
+
+133 MHz grade
+-------------
+
+Release 1.3 is a second layout of release 1.2's function for the MCU's
+faster part, in which both cores run at 133 MHz. It is built from the RTL and
+testbench of release 1.1 with the patches of ``eco/``, and closed with
+``clk`` at 7.5 ns in func and mbist. It takes release 1.1's place in the
+chip: the die and core, the pin order and sides, the ring, the TopMetal1
+straps, the five TopMetal2 taps of each net and the TopMetal2 corridor are
+those of release 1.1, and no macro moves. Its constraints are in
+``constraints/grade133/``, its layout settings and clock scripts in
+``flow/grade133/``, and ``make grade133`` builds it in ``build/grade133/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - mbist
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - 7.5 ns
+   * - ``reg_clk``
+     - 33.333 ns
+     - 40 ns
+     - 33.333 ns
+
+Every other target of this specification holds for the grade as written.
+The port budgets stay in nanoseconds (core 3.3 ns, AXI 4.6 ns), because
+they are the neighbours' own gates and wires, so the block's share of each
+port path shrinks by the whole 0.833 ns. The crossings and reset inputs are
+bounded by 7.5 ns. The drop limit is 1.6% at the workload's power at 7.5 ns.
+
+Synthesis and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's synthesis reads the 7.5 ns constraints with the same settings
+as release 1.1 (a late cell derate of 15%). It gives 31,635 cells,
+6,552 of them registers, and 655,223 um2 of cells after the scan
+swap (560,120 um2 before it). The core of release 1.1 holds 983,603 um2 of
+macros, so a netlist of 639,900 to 670,800 um2 keeps the starting
+utilization within 0.5% of 53%. The grade's settings give the core's size
+(``CORE_SIZE``) in place of the outline script's sizing from the netlist,
+and its starting utilization is 52.97%.
+
+Macro clock
+~~~~~~~~~~~
+
+At the slow corner A_CLK to A_DOUT takes 6.42 to 6.56 ns on the 512x64
+macro, and the read of a data macro into its capture register used 7.42 ns
+of 8.333 in R12. At 7.5 ns with a balanced tree that read keeps about
++0.08 ns. The grade therefore clocks the twelve macros ahead of their
+registers. Their A_CLK and A_BIST_CLK pins hang on a branch of their own,
+and the capture registers stay on the register taps.
+
+The branch is built by the tree script before the register tree. Its root,
+an sg13g2_buf_16, stands under the clock pin 40 um below the core's top
+edge, beside the trunk's root. Each macro column has a repeater on the floor
+of the north band and a driver at the middle of its leaves, and each pair of
+macros of one kind (data, tag and parity) has a leaf between its two pin
+edges, so that no branch net drives more than four clock pins. The branch's
+nets take the trunk's rule (twice the width and spacing, on Metal4 and
+Metal5). The root's input stays open while the tree builder builds the
+register tree, so the builder neither buffers nor balances the branch. Once
+the tree is built the root joins the clock port, and delay stages of one
+sg13g2_buf_2 each go between the port and the root until the mean lead,
+on placement parasitics at the slow corner, is within half a stage of
+0.70 ns. Placement parasitics read the branch's long wires short: on the
+sign-off's extraction of the routed layout the lead comes about 0.2 ns
+below that estimate (runs R14 and R15), so the aim of 0.70 ns gives the
+routed lead below.
+
+The lead of a macro is the mean clock arrival of the registers that drive
+its inputs, or of those that capture its outputs, less the arrival at its
+clock pin. Its window at each corner follows from the paths through the
+macro, with the physical arrivals (no derate, no uncertainty) that
+``make clock-tree`` measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Window
+     - Lead of the final layout (run R18)
+   * - Slow
+     - 0.30 to 1.00 ns
+     - 0.450 to 0.664 ns
+   * - Typical
+     - 0.00 to 1.00 ns
+     - 0.220 to 0.397 ns
+   * - Fast
+     - 0.00 to 1.00 ns
+     - 0.106 to 0.264 ns
+
+The lower bound at the slow corner is the least lead that gives the reads
+0.3 ns of margin. The macros' own branch parts from the capture registers'
+clock at the port and gives up about 0.07 ns of common-path credit, so a
+lead d gains the read about 1.05 d - 0.07 ns, and +0.08 + 1.05 d - 0.07 is
+0.3 ns at d = 0.28 ns. At the typical and fast corners the reads pass with
+no lead, so the window asks only that the macros are not clocked after their
+registers. The upper bound keeps the lead well inside what the other paths
+through the macros allow. L1 pays the lead out of its setup slack, which is
++2.371 ns on the placed design with ideal clocks, so it would allow
+about 1.9 ns. The capture registers' hold loses the lead, and their worst
+hold slack at the fast corner on the placed design is +1.808 ns.
+The macro inputs' hold gains the lead.
+
+The register tree is held to the targets of the Clocking section. Two changes to
+it serve the grade. The 33 clock gates take the clock from the net above
+their region's tap (the root for the north band, the repeater on the floor
+for the spine and the columns), so that the three levels behind each gate
+start a level earlier. In R14, with the gates on the taps, the gated
+store-buffer entries were the latest sinks at 1.890 ns against the 1.85 ns
+insertion target, and the builder had delayed every other branch to meet
+them. Spare flops that the tree reaches before 99% of the other registers
+at the slow or the fast corner get an sg13g2_buf_2 ahead of their clock pin,
+because the builder gives a spare flop at the end of a channel or on the
+south strip a leaf of its own, whose light load brings it up to 0.05 ns
+before the rest. The slow corner's register skew still misses its target by
+0.002 ns in R18, and stands as a listed miss (see the record of R16 to R21).
+
+Budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+Worst setup slack at the slow corner, by stage, before the tree (ideal
+clocks, placement parasitics, run R14) and on the final layout with the
+sign-off's extraction (run R18). ``make grade133-stages`` writes the first,
+and with ``STAGE_ODB`` set to the final database and ``STAGE_SPEF_DIR`` to the
+sign-off's parasitics it writes the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Placed, R14 (ns)
+     - Final, R18 (ns)
+   * - L1, request register to the macro pins (func)
+     - +2.371
+     - +1.595
+   * - L1, BIST controller to the macros' BIST pins (mbist)
+     - +2.713
+     - +2.274
+   * - L2, macro read to the capture registers
+     - +0.158
+     - +0.433
+   * - L3, capture registers onward
+     - +1.067
+     - +0.932
+   * - Core port inputs / outputs
+     - +0.780 / +2.098
+     - +0.974 / +1.971
+   * - AXI inputs / outputs
+     - +0.680 / +1.460
+     - +0.671 / +1.257
+   * - Register port inputs / outputs
+     - +15.784 / +15.629
+     - +15.764 / +15.627
+
+L1 runs from the request register through the arbiter to the macro pins.
+The enables need up to 0.97 ns of setup, so (7.5 - 0.25 - 0.97 - 0.15 -
+0.4) / 1.05 leaves about 5.5 ns for the path and the lead, and the placed
+path uses about 3.1 ns. L2 is the macro read, whose budget at 7.5 ns is
+7.5 - 0.25 - 6.89 (A_CLK to A_DOUT with the derate) less the capture
+register's setup, plus the lead's gain. L3 is as in the 120 MHz budget with
+7.5 ns, (7.5 - 0.25 - 0.3 - 0.1) / 1.05 - 0.4 ns, about 6.1 ns of logic and
+wire. The one recorded L3 path of release 1.1's trial route would have kept about
++0.06 ns at 7.5 ns. The grade's own synthesis and placement at 7.5 ns give L3
++1.07 ns placed and +0.93 ns on the final layout, with no change to the RTL.
+L1 pays the lead and keeps +1.60 ns, and the read gains 0.28 ns over its
+placed figure with ideal clocks.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At 7.5 ns every cycle of the workload draws about 11% more current than at
+8.333 ns. The sign-off measures 99.91 mW on the workload at the typical
+corner and a drop of 0.91% on VDD and 0.89% on VSS, against 1.6%
+(run R18).
 
 Verification
 ------------
