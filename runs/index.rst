@@ -324,9 +324,94 @@ router's count after detailed routing.
      - 0
      - 810,957
      - r13_release_1_2
+   * - R14
+     - 133 MHz grade: patched RTL synthesized at 7.5 ns, 31,635 cells,
+       release 1.1's core, macros on a branch of their own with a lead aim
+       of 0.50 ns
+     - placed (stage report), then filled GDS; sign-off run stopped
+     - +0.158 placed, ideal clocks
+     - 0
+     - not judged
+     - 1
+     - not read
+     - not read
+     - r14_grade_lead
+   * - R15
+     - R14 with the clock gates above their taps and a lead aim of 0.70 ns
+     - filled GDS, sign-off timing and clock checks
+     - +0.346
+     - 0
+     - +0.063
+     - 1
+     - not read
+     - not read
+     - r14_grade_lead
+   * - R16
+     - R15 with spare flops that come first at the slow corner delayed
+     - filled GDS, whole sign-off run stopped before DRC
+     - +0.321
+     - 0
+     - +0.068
+     - not read
+     - not read
+     - not read
+     - r16_grade_skew
+   * - R17
+     - R16 with spares judged at the slow and the fast corner
+     - filled GDS, sign-off timing
+     - +0.372
+     - 0
+     - +0.067
+     - 1
+     - not read
+     - not read
+     - r16_grade_skew
+   * - R18
+     - R17 with the final global route at 0.25 on Metal3
+     - filled GDS, sign-off timing and clock checks; then whole run from a
+       clean clone
+     - +0.433
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - see record
+     - r16_grade_skew, r18_release_1_3
+   * - R19
+     - R18 with lone registers moved to a sibling leaf
+     - filled GDS, sign-off timing and clock checks
+     - +0.391
+     - 0
+     - +0.078
+     - not read
+     - not read
+     - not read
+     - r16_grade_skew
+   * - R20
+     - R18 with every lone register delayed
+     - filled GDS, sign-off timing and clock checks
+     - +0.360
+     - 0
+     - +0.076
+     - not read
+     - not read
+     - not read
+     - r16_grade_skew
+   * - R21
+     - R18 with lone registers delayed when they come first
+     - filled GDS, sign-off timing and clock checks
+     - +0.488
+     - 0
+     - +0.038
+     - not read
+     - not read
+     - not read
+     - r16_grade_skew
 
 runs/signoff.csv holds the main figures of the whole sign-off runs of R12
-(``vologda_l1d``) and R13 (``vologda_l1d_eco1``). It is written by ``signoff
+(``vologda_l1d``), R13 (``vologda_l1d_eco1``) and the 133 MHz grade's R18
+(``vologda_l1d_133``). The grade's rows before R18 come from sign-off runs
+with ``--only`` on timing and clocks, and their slack is at 7.5 ns. It is written by ``signoff
 run`` with ``--record`` and must not be edited. Each later whole run compares its figures with it.
 
 Synthesis trials, the cell count and the choice of SB_DEPTH are recorded in
