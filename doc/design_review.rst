@@ -296,7 +296,9 @@ run of the testbench, selected with ``+test=NAME``.
        unshared clock tree, the allowed clock offset and the data derate:
        about 6.3 ns remain, not 6.8 ns.
      - low
-     - Figure corrected.
+     - Figure corrected. With the enables' setup read again from the
+       Liberty tables (0.97 ns at a 0.6 ns edge, not 0.85 ns), the
+       specification now gives about 6.2 ns.
      - Sign-off slack check of R12: R11's worst address path now has
        +3.63 ns
    * - E1

@@ -1361,7 +1361,7 @@ Hold repair
 ~~~~~~~~~~~
 
 The memory inputs ask 0.36 to 0.52 ns of hold at the fast corner as the edge
-at their clock pin grows from 0.05 to 0.2 ns, and about 0.85 to 1.0 ns at the
+at their clock pin grows from 0.05 to 0.2 ns, and about 0.85 to 1.1 ns at the
 slow corner, so hold is repaired with the slow and the fast corner loaded
 together, and the sign-off checks it at all three. Repair keeps 0.1 ns of hold
 in hand everywhere and 0.05 ns more at the memory clock pins, the difference

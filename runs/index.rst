@@ -375,7 +375,7 @@ router's count after detailed routing.
      - +0.075
      - 0
      - 0
-     - see record
+     - 803,084
      - r16_grade_skew, r18_release_1_3
    * - R19
      - R18 with lone registers moved to a sibling leaf
