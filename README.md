@@ -52,7 +52,8 @@ five attempts did not remove. Both stand in signoff/pending with their
 cause. The grade's records are
 [runs/r14_grade_lead.rst](runs/r14_grade_lead.rst),
 [runs/r16_grade_skew.rst](runs/r16_grade_skew.rst) and
-[runs/r18_release_1_3.rst](runs/r18_release_1_3.rst). In the same run R12 ended **SIGNOFF PASS** on `vologda_l1d`
+[runs/r18_release_1_3.rst](runs/r18_release_1_3.rst). The commits after da12f5f change
+only documents, runs/ and the tool notes. In the same run R12 ended **SIGNOFF PASS** on `vologda_l1d`
 (30 checks passed) with every project check passing. R13's project checks
 passed, but its sign-off run was stopped by the machine's memory limit while
 four sign-off runs shared it. It was started again alone on the same build and had passed its first 9
