@@ -37,10 +37,14 @@ are not measured. The other 15 runs pass on the RTL and on both netlists. The
 testbench is locked, so the run stays as a listed miss.
 
 The release run (``signoff run signoff/vologda_l1d_133.toml --release``) on
-the same build cannot pass while items are open. It ran beside the whole
-runs, and when this record was written it had run 20 of its checks: bench
-failed on the same run, coverage could not run, and the other 18 passed.
-Gate simulation, the mutants, DRC, the drop and the goals were still running.
+the same build cannot pass while items are open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vologda_l1d_133 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+   not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed, so the figures of the whole run repeat within 2%.
 
 Project checks
 --------------

@@ -35,10 +35,10 @@ figures in runs/signoff.csv) ended **SIGNOFF OPEN** on `vologda_l1d_133`: 25
 checks passed, every check of the layout, timing and decks among them
 (setup +0.433 ns and hold +0.075 ns at 7.5 ns, drop 0.91% and 0.89%, DRC and
 LVS clean), and bench, coverage, mutants and gate simulation are open on the
-pending list. The release run (`--release`) on the same build cannot pass with items
-open. When this release was recorded it had run 20 of its checks: bench had
-failed on the same run, coverage could not run, and the other 18 had passed,
-with gate simulation, mutants, DRC, the drop and the goals still running. The grade is therefore not signed off. The open
+pending list. The release run (`--release`) on the same build then ended **SIGNOFF
+FAIL**, as it must with items open: 26 checks passed, the record among them
+(figures equal to runs/signoff.csv), and bench, coverage, mutants and gate
+simulation failed on the same run. The grade is therefore not signed off. The open
 checks all come from one run of release 1.2's locked testbench,
 `test=repeat_flag`, which stops on its own alignment guard at 7.5 ns and not
 on the design: at 8.333 ns a `reg_clk` period is four `clk` periods and the
@@ -107,7 +107,7 @@ of sg13g2_buf_16 taps, and hold cells stay off paths under a setup aim of
 | 1.0 | 120 MHz | 91b06f9 | R11 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.1 | 120 MHz | 439c375 | R12 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.2 | 120 MHz | 0d3bd24 | R13 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
-| 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
+| 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; SIGNOFF FAIL, release run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
 
 For releases 1.0 to 1.2 one item stands in signoff/pending, and the design
 is not signed off on it: timing with the metal fill. The fill is drawn into the GDS alone, and the
