@@ -353,7 +353,7 @@ index 43dc89a..5b67e12 100644
    endtask
  
    task automatic test_mbist();
-@@ -2390,6 +2462,499 @@ module l1d_tb;
+@@ -2390,6 +2462,516 @@ module l1d_tb;
      load_now(line_address(8, 32'hF01) + 24, ERROR_NEVER, 1);
    endtask
  
@@ -619,6 +619,9 @@ index 43dc89a..5b67e12 100644
 +  // a hard-fault load is placed so that a STATUS read or a clear_repeat is carried out offset
 +  // cycles after the cycle of its core_rsp_error response. a load of a fresh set takes the same
 +  // number of cycles every time, and both are checked afterwards to have landed as planned.
++  // where the two periods are not in a whole ratio the phase between the clocks moves from one
++  // reg_clk period to the next, so a period whose edge falls within 0.1 ns of a clk edge is
++  // passed over for the next one, up to align_search periods (8 unless given as a plusarg).
 +  task automatic repeat_aligned(bit clear, int offset, int set, int latency, output logic [31:0] rdata,
 +                                output bit aligned);
 +    realtime reference_ns;
@@ -628,6 +631,8 @@ index 43dc89a..5b67e12 100644
 +    longint response;
 +    longint accept;
 +    int periods;
++    int search_bound;
++    int passed_over;
 +    bit done;
 +    aligned = 0;
 +    rdata = '0;
@@ -644,10 +649,22 @@ index 43dc89a..5b67e12 100644
 +      response = command - offset;
 +      accept = response - latency;
 +    end while (accept < cycle + 3);
++    if (!$value$plusargs("align_search=%d", search_bound)) search_bound = 8;
++    passed_over = 0;
++    while ((margin_ns < 0.1 || margin_ns > period_ns - 0.1) && passed_over < search_bound) begin
++      passed_over++;
++      periods++;
++      start_ns = reference_ns + real'(periods) * reg_period_seen;
++      command = command_cycle(start_ns, margin_ns);
++      response = command - offset;
++      accept = response - latency;
++    end
 +    if (margin_ns < 0.1 || margin_ns > period_ns - 0.1) begin
 +      fail($sformatf("command %0d cycles after a response: reg_clk edge %0.3f ns from a clk edge", offset, margin_ns));
 +      return;
 +    end
++    $display("command %0d cycles after a response: reg_clk period %0d taken, %0d passed over, edge %0.3f ns after a clk edge",
++             offset, periods, passed_over, margin_ns);
 +
 +    fork
 +      begin
@@ -853,7 +870,7 @@ index 43dc89a..5b67e12 100644
    // scenario file
    task automatic scenario_start(string name);
      wait_idle();
-@@ -2558,6 +3123,7 @@ module l1d_tb;
+@@ -2558,6 +3140,7 @@ module l1d_tb;
        "register": test_register();
        "mbist": test_mbist();
        "cases": test_cases();

@@ -188,3 +188,27 @@ mutant-proof:
 
 .PHONY: scan-shift scan-shift-cases xcheck xcheck-layout xcheck-cases bist bist-synth bist-cases \
   pin-check pin-check-netlist pin-check-cases mutant-proof
+
+# test=repeat_flag at 7.5 ns with and without the alignment search. With
+# no period to pass over, the run must stop on the guard that stopped it
+# before the search was added.
+ALIGN_DIR := build/align
+
+align-cases: eco1-src
+	mkdir -p $(ALIGN_DIR)
+	@failed=0; \
+	for case in tests/cases/bench/align_*.txt; do \
+	  log=$(ALIGN_DIR)/$$(basename $$case .txt).log; \
+	  want=$$(sed -n 's/^status: //p' $$case); \
+	  expect=$$(sed -n 's/^expect: //p' $$case); \
+	  $(call simulate,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(ECO_RTL) $(ECO_BENCH),$$(sed -n 's/^plusargs: //p' $$case)) > $$log 2>&1; \
+	  status=$$([ $$? -eq 0 ] && echo pass || echo fail); \
+	  if [ "$$status" = "$$want" ] && [ -n "$$expect" ] && grep -qE "$$expect" $$log; then \
+	    echo "$$case: $$status as expected: $$(grep -m1 -E "$$expect" $$log)"; \
+	  else \
+	    echo "$$case: $$status, expected $$want with \"$$expect\", see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: align-cases
