@@ -656,3 +656,13 @@ block after the writer's stores have reached L2. Parity errors are corrected
 by refetch without software help. The error log and counters are for
 diagnosis, and a load answered with ``core_rsp_error`` must be handled by the
 core as a bus error.
+
+Identification
+--------------
+
+ID (0x4C31_4430) and CONFIG (0x0000_4410) read the same values in releases
+1.1, 1.2 and 1.3, because the 133 MHz grade has the function of release 1.2.
+Software tells the 133 MHz grade by the MCU's part number, since the grade
+is the block of the MCU's faster part. ID and CONFIG do not tell release 1.1
+from release 1.2, and STATUS[3] and CONTROL[3] are present from release 1.2
+on, as the interface manual's Register map section describes.

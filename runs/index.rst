@@ -260,7 +260,7 @@ router's count after detailed routing.
      - 0
      - 0
      - 772,855
-     - r09_closure
+     - r09_closure, r10_release
    * - R12a
      - RTL of 1d4d46b, slew limits in the constraints, wires cut at 800 um,
        the clock trunk and hold cells under a setup aim

@@ -1,11 +1,17 @@
 Release 1.1: slew limits, a planned clock tree and hold cells off the critical stems
-===================================================================================
+====================================================================================
 
 R12 is the layout of the frozen RTL (commit 1d4d46b) with new constraints,
 repairs and clock tree against R11, release 1.0. The outline, the pins and
 their order, the power grid and the TopMetal2 corridor are unchanged. Every
 figure of R12 below is from the sign-off's extraction unless a row says
 otherwise.
+
+Release 1.1 is R12, built by commit 439c375. Its constraints limit
+transitions to 0.6 ns on data paths and 0.2 ns on clock paths, repair cuts
+wires over 800 um and sizes their drivers, the clock tree is built on a
+planned trunk of sg13g2_buf_16 taps, and hold cells stay off paths under a
+setup aim of 1.0 ns.
 
 What R11 showed
 ---------------
@@ -340,11 +346,16 @@ compares its figures with that record. It took 28 minutes::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vologda_l1d: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-After the release, the one line of flow/clock_trunk.tcl that holds the
-trunk's nets to Metal4 and Metal5 moved into the tool folder, because the
-command is the layout tool's own. The clock tree stage, run again from the
-same placement, gave a database with the same checksum as R12's, so every
-later stage and R12 itself are unchanged.
+Its figures equal the record, and nothing was open to it.
+
+The commits that followed 439c375 while release 1.1 was recorded add the
+proof of mutant 19 and change documents, a comment of the sign-off
+configuration and the text of its pending row. They also move the one line
+of flow/clock_trunk.tcl that holds the trunk's nets to Metal4 and Metal5
+into the tool folder, because the command is the layout tool's own. The
+clock tree stage, run again from the same placement, gave a database with
+the same checksum as R12's, so every later stage and R12 itself are
+unchanged.
 
 What was not run
 ----------------

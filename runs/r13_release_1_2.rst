@@ -1,5 +1,5 @@
 R13: release 1.2, a metal-only change on R12's spare cells
-=========================================================
+==========================================================
 
 R13 is release 1.1's layout, R12, with STATUS[3] repeat_seen and CONTROL[3]
 clear_repeat added on its spare cells by a change of Metal1 to Metal4 and
@@ -104,9 +104,9 @@ Sign-off
 
 ``make signoff-r13 PNR_THREADS=8 SIGNOFF_JOBS=6 ECO_SIGNOFF_RECORD=--record``
 ran from a clean clone of commit 0d3bd24 with an empty build folder, and
-took 97 minutes. It rebuilt R12, whose final DEF equals release 1.1's, built
-R13, ran the project's checks on R13 and the whole sign-off of
-``vologda_l1d_eco1``::
+took 97 minutes (``make signoff`` runs it beside ``make signoff-r12``). It
+rebuilt R12, whose final DEF equals release 1.1's, built R13, ran the
+project's checks on R13 and the whole sign-off of ``vologda_l1d_eco1``::
 
     PASS  frozen       11 of 11 items passed
     PASS  equiv        6 of 6 items passed

@@ -12,6 +12,26 @@ which rebuilt R12 (its final DEF equal to release 1.1's), R13 and R18 and
 ran the project's checks and the sign-off on all three. The grade's whole
 run recorded its figures in runs/signoff.csv (``--record``).
 
+Build
+-----
+
+The grade is release 1.2's function, which is the RTL and testbench of
+release 1.1 with the patches of eco/, synthesized at 7.5 ns and laid out
+again in release 1.1's die, core, pins, grid and TopMetal2 corridor. The
+whole ``make signoff`` took 140 minutes and ended with an error, from the
+stop of R13's sign-off run and from the grade's skew.
+
+In the same build R12 ended ``SIGNOFF PASS`` on ``vologda_l1d`` with 30
+checks passed, and every project check on it passed. R13's project checks
+passed, but its sign-off run was stopped by the machine's memory limit while
+four sign-off runs shared it. It was started again alone on the same build
+and had passed its first 9 checks, equivalence and crossings among them,
+when this release was recorded. R13's inputs are those of release 1.2, whose
+whole and release runs ended SIGNOFF PASS (record r13_release_1_2).
+
+The commits after da12f5f that record this release change only documents,
+runs/ and the tool notes.
+
 Sign-off
 --------
 
@@ -157,10 +177,13 @@ What was not run, or failed
   locked, so it needs a decision.
 * The register skew at the slow corner is 0.202 ns against 0.20 ns after
   five attempts (record r16_grade_skew).
+* R13's sign-off run in this build was stopped by the memory limit, and its
+  second run had passed 9 checks when the release was recorded (see Build).
 * Timing with the metal fill stays the sign-off's ``tool:`` row, covered by
   the own check: setup +0.435 ns with fill and +0.443 ns without, hold
   +0.061 ns with fill.
 * The grade's scan chains were not compared with release 1.1's. They are
   restitched by the grade's own placement and checked by the scan shift.
-* The ID and CONFIG registers are those of release 1.2, so software cannot
-  tell the grade from release 1.1 or 1.2.
+* The ID and CONFIG registers are those of release 1.2, so they do not tell
+  the grade from release 1.1 or 1.2. Software tells the grade by the MCU's
+  part number (the integration notes, section Identification).

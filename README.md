@@ -7,9 +7,9 @@ load that finds a parity error invalidates the line, refetches it and
 replays. A load hit answers 4 cycles after its request, one load hit every
 cycle, with a 16-entry store buffer that forwards by byte, four line-fill
 buffers and an AXI4 master toward L2. The block is one flat level,
-`vologda_l1d`, in IHP SG13G2 at 120 MHz: about 31,700 cells and twelve SRAM
-macros. Release 1.3 is a 133 MHz grade of the same function for the MCU's
-faster part, in the same outline.
+`vologda_l1d`, in IHP SG13G2 at 120 MHz: about 31,700 cells after synthesis
+of the frozen RTL and twelve SRAM macros. Release 1.3 is a 133 MHz grade of
+the same function for the MCU's faster part, in the same outline.
 
 ![layout of the 133 MHz grade](doc/layout_grade133.png)
 
@@ -21,87 +21,6 @@ Signal wires and fill are not drawn.
 
 ## Status
 
-Release 1.3 is the 133 MHz grade, layout R18, built by commit da12f5f. It is
-release 1.2's function (the RTL and testbench of release 1.1 with the patches
-of eco/), synthesized at 7.5 ns and laid out again in release 1.1's die,
-core, pins, grid and TopMetal2 corridor. The twelve macros are clocked on a
-branch of their own, ahead of the registers that drive and capture them, so
-that the macro reads keep their margin at 7.5 ns (the specification's
-133 MHz grade section). `make signoff` ran from a clean clone of da12f5f
-with an empty build folder. It rebuilt R12, whose final DEF equals release
-1.1's, R13 and the grade, and ran the project's checks and the sign-off on
-all three. The grade's whole run (`--record`, its
-figures in runs/signoff.csv) ended **SIGNOFF OPEN** on `vologda_l1d_133`: 25
-checks passed, every check of the layout, timing and decks among them
-(setup +0.433 ns and hold +0.075 ns at 7.5 ns, drop 0.91% and 0.89%, DRC and
-LVS clean), and bench, coverage, mutants and gate simulation are open on the
-pending list. The release run (`--release`) on the same build then ended **SIGNOFF
-FAIL**, as it must with items open: 26 checks passed, the record among them
-(figures equal to runs/signoff.csv), and bench, coverage, mutants and gate
-simulation failed on the same run. The grade is therefore not signed off. The open
-checks all come from one run of release 1.2's locked testbench,
-`test=repeat_flag`, which stops on its own alignment guard at 7.5 ns and not
-on the design: at 8.333 ns a `reg_clk` period is four `clk` periods and the
-phase between them never moves, while at 7.5 ns it moves, and one of the
-run's planned commands lands 0.087 ns before a `clk` edge, inside the 0.1 ns
-that the run refuses. The other 15 runs pass on the RTL and both netlists.
-The project's checks on the grade passed but one: the register skew of
-`clk` at the slow corner is 0.202 ns against 0.20 ns (typical and fast, the
-insertion delay and the macros' lead are within their targets), a miss that
-five attempts did not remove. Both stand in signoff/pending with their
-cause. The grade's records are
-[runs/r14_grade_lead.rst](runs/r14_grade_lead.rst),
-[runs/r16_grade_skew.rst](runs/r16_grade_skew.rst) and
-[runs/r18_release_1_3.rst](runs/r18_release_1_3.rst). The commits after da12f5f change
-only documents, runs/ and the tool notes. In the same run R12 ended **SIGNOFF PASS** on `vologda_l1d`
-(30 checks passed) with every project check passing. R13's project checks
-passed, but its sign-off run was stopped by the machine's memory limit while
-four sign-off runs shared it. It was started again alone on the same build and had passed its first 9
-checks, equivalence and crossings among them, when this release was
-recorded. R13's inputs are those of release 1.2, whose whole and release
-runs ended SIGNOFF PASS. The whole `make signoff` took 140
-minutes and ended with an error, from that stop and from the grade's skew.
-
-Release 1.2 is layout R13, built by commit 0d3bd24. It adds STATUS[3]
-repeat_seen and CONTROL[3] clear_repeat, the hard-fault flag of the safety
-software, to release 1.1 by a change of Metal1 to Metal4 and Via1 to Via3 on
-R12's spare cells. The RTL and testbench of release 1.1 stay as they are,
-and their change is a patch in eco/ that make applies to a copy. `make
-signoff-r13` ran from a clean clone of 0d3bd24 with an empty build folder
-(`make signoff` runs it beside `make signoff-r12`). It built R12 and then
-R13 (`make eco1`), ran the project's checks on R13 and the whole sign-off.
-That run ended **SIGNOFF PASS** on `vologda_l1d_eco1`: 30 checks passed and
-none failed (rebuilt, levels, faults and record had nothing to judge),
-every project check on R13 passed, and it recorded R13's figures in
-runs/signoff.csv. The release run (`--release`) on the same build then ended
-**SIGNOFF PASS**: 31 checks passed and the record compared equal. R12, run
-from a clean clone of f920b6d whose R12 inputs are those of 0d3bd24, still
-ends SIGNOFF PASS on `vologda_l1d` (30 passed, record equal), and its final
-DEF equals release 1.1's. The R12 column of the table below is release
-1.1's (commit 439c375), and the R13 column comes from the run of 0d3bd24.
-Its record is [runs/r13_release_1_2.rst](runs/r13_release_1_2.rst).
-
-Release 1.1 is layout R12, built by commit 439c375. `make signoff` from a
-clean clone of that commit, with an empty build folder, ended **SIGNOFF
-PASS** on `vologda_l1d`: 29 checks passed and none failed (frozen, rebuilt,
-levels, faults and record had nothing to judge), and every project check
-passed. The figures below come from that run and are recorded in
-runs/signoff.csv. The release run of the sign-off (`--release`) on the same
-build then also ended **SIGNOFF PASS**: 30 checks passed, its figures equal
-the record, and nothing was open to it. Both runs are recorded in
-[runs/r11_release_1_1.rst](runs/r11_release_1_1.rst). The commits after
-439c375 add the proof of mutant 19, change documents, a comment of the
-sign-off configuration and the text of its pending row, and move the clock
-trunk's layer rule into tools/. Rebuilt after that move, the clock-tree
-database is bit-identical to R12's, so the layout is unchanged.
-
-Release 1.1 keeps the frozen RTL, the outline, the pins, the supply grid and
-the TopMetal2 corridor of release 1.0. The constraints now limit transitions
-to 0.6 ns on data paths and 0.2 ns on clock paths, repair cuts wires over
-800 um and sizes their drivers, the clock tree is built on a planned trunk
-of sg13g2_buf_16 taps, and hold cells stay off paths under a setup aim of
-1.0 ns.
-
 | Release | Grade | Commit | Layout | Verdict |
 |---|---|---|---|---|
 | 1.0 | 120 MHz | 91b06f9 | R11 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
@@ -109,21 +28,22 @@ of sg13g2_buf_16 taps, and hold cells stay off paths under a setup aim of
 | 1.2 | 120 MHz | 0d3bd24 | R13 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; SIGNOFF FAIL, release run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
 
-For releases 1.0 to 1.2 one item stands in signoff/pending, and the design
-is not signed off on it: timing with the metal fill. The fill is drawn into the GDS alone, and the
-sign-off's extraction reads the layout database, where even fill is passed
-over, so the command cannot time it (a `tool:` row). This was tried again
-with the sign-off's version 1.6d on R12: the final DEF with its 829,317 fill
-shapes as its fill section gave a SPEF identical to the one without. The
-project's own check, `make fill-timing`, extracts the routed design with the
-GDS's fill as grounded metal and times every mode: setup +0.927 ns with fill
-against +0.914 ns without, hold +0.083 ns.
+How each release was built and run, its sign-off lines and what it left
+unrun are in its record:
+[runs/r10_release.rst](runs/r10_release.rst) (1.0),
+[runs/r11_release_1_1.rst](runs/r11_release_1_1.rst) (1.1),
+[runs/r13_release_1_2.rst](runs/r13_release_1_2.rst) (1.2) and
+[runs/r18_release_1_3.rst](runs/r18_release_1_3.rst) (1.3, after
+[runs/r14_grade_lead.rst](runs/r14_grade_lead.rst) and
+[runs/r16_grade_skew.rst](runs/r16_grade_skew.rst)). The table of every
+run is [runs/index.rst](runs/index.rst).
 
-RTL freeze is the RTL of commit 1d4d46b, unchanged since. The die is 2264.64
-by 1436.40 um (3.253 mm2) with a core of 2224.32 by 1391.04 um (1.6:1) at
-52.97% starting utilization. SB_DEPTH is 16, the depth nearest 30,000 logic
-cells. The R18 column of the table below comes from the run of da12f5f
-described above.
+The figures below come from sign-off runs on clean clones with an empty
+build folder, each of which recorded its whole run in runs/signoff.csv: R12
+from commit 439c375 (release 1.1), R13 from 0d3bd24 (release 1.2) and R18
+from da12f5f (release 1.3). All three are built from the RTL frozen at
+commit 1d4d46b with SB_DEPTH 16, R13 and R18 with the patches of eco/, in
+the same die of 2264.64 by 1436.40 um with a core of 2224.32 by 1391.04 um.
 
 | Targets against results | Target | R12, release 1.1 | R13, release 1.2 | R18, release 1.3 (133 MHz) | Run |
 |---|---|---|---|---|---|
@@ -163,52 +83,46 @@ described above.
 
 Open items and what was not run:
 
-- Release 1.3: release 1.2's locked testbench cannot run `test=repeat_flag`
-  at 7.5 ns, because its alignment guard refuses a command whose `reg_clk`
-  edge lands within 0.1 ns of a `clk` edge and the phase of the two clocks
-  moves at that period. Gate simulation, coverage and the mutants need that
-  run, so none of them is judged on the grade. A fix is a change of the
-  testbench, which is locked, so it needs a decision.
+- Release 1.3: `test=repeat_flag` of release 1.2's locked testbench stops
+  on its own alignment guard at 7.5 ns, on the RTL and both netlists (R18).
+  Gate simulation, coverage and the mutants need that run, so none of them
+  is judged on the grade. A fix changes the locked testbench and needs a
+  decision.
 - Release 1.3: the register skew of `clk` at the slow corner is 0.202 ns
-  against 0.20 ns. The earliest register stands alone on a leaf of the
-  tree. Five changes to the tree script after R15 each left a miss at the
-  slow or the fast corner (record r16_grade_skew), and R18's is the least.
-- Release 1.3: the macros' lead is tuned on placement parasitics, which read
-  it about 0.2 ns longer than the routed layout, so the aim of 0.70 ns rests
-  on runs R14 and R15 rather than on a model of the branch's wires.
-- Release 1.3 has the same ID and CONFIG as releases 1.1 and 1.2.
-- No testbench run can fill the event queue, so its drop rule (review row
-  E4) and the flag's independence of it are shown by the equivalence of R13
-  with the RTL and by reasoning in the specification, not by a run.
-- None of the sign-off's 50 mutants of the patched RTL fell on the new
-  lines. 21 hand-made mutants of them were run once outside make: 20 were
-  caught and the survivor is equivalent.
-- ID and CONFIG are the same in both releases, so software cannot tell
-  release 1.1, whose STATUS[3] reads 0, from release 1.2.
-
-- Timing with the metal fill stands in signoff/pending as a limit of the
-  sign-off, covered by the own check above. The specification's per-layer
-  bound on the fill's capacitance, added to every net, gives -0.357 ns on
-  the load-hit path from `u_load_pipe.l3_address[20]` to
-  `u_load_pipe.rsp_rdata[37]` (R11: -1.385 ns). It puts fill beside both
-  sides of every wire, which a routed area does not have, and is kept as a
-  weakness of that estimate.
-- The sign-off's mutant score is 26 of 30. Three survivors change only
-  macro or clock-gate pins, which the sign-off's testbench may not observe;
-  the project's own pin checks catch all three. The fourth (`hit_way`
-  without reset) is equivalent, with a proof in runs/r08_mutant_tests.rst
-  that `make mutant-proof` runs (outside CI).
+  against 0.20 ns (R18). The earliest register stands alone on a leaf, and
+  R18's miss is the least of five changes to the tree script after R15.
+- The macros' lead in the grade is tuned on placement parasitics, which
+  read it about 0.2 ns longer than the routed layout, so the aim of 0.70 ns
+  rests on runs R14 and R15 rather than on a model of the branch's wires.
+- Timing with the metal fill stands in signoff/pending as a `tool:` row,
+  and no release is signed off on it. The fill is drawn into the GDS alone,
+  and the sign-off extracts from the layout database. The project's
+  `make fill-timing` times the GDS's fill as grounded metal and gives setup
+  +0.927 ns with fill and +0.914 ns without, and hold +0.083 ns, on R12 and
+  R13. On R18 it gives +0.435 ns, +0.443 ns and +0.061 ns.
+- The sign-off's mutant score is 26 of 30 (R12, R13). Three survivors
+  change only macro or clock-gate pins, which the sign-off's testbench may
+  not observe, and the project's pin checks catch all three. The fourth
+  (`hit_way` without reset) is equivalent, with a proof that
+  `make mutant-proof` runs outside CI
+  ([runs/r08_mutant_tests.rst](runs/r08_mutant_tests.rst)).
 - The data channels carry about 265 nets against the plan's budget of 193
-  (review row 8). Routing closes without violation.
-- The tree builder changes the planned trunk: it adds buffers on the trunk's
-  nets and makes 32 copies of its repeaters and taps (the specification's
-  Clocking section). The slow corner's skew is 0.196 ns against its target
-  of 0.20 ns, and its earliest sink is a spare flop.
-- A stricter copy of the kit's antenna deck was run by hand on the filled
-  GDS of R12 (26 minutes in KLayout) and found nothing. It is not part of
-  `make signoff`.
+  (trial global route of T7, design review row 8). R12, R13 and R18 route them
+  without violation.
+- The tree builder adds buffers on the planned trunk's nets and makes 32
+  copies of its repeaters and taps (the specification's Clocking section).
+  R12's slow-corner skew is 0.196 ns against 0.20 ns, and its earliest sink
+  is a spare flop.
+- A stricter copy of the kit's antenna deck found nothing on R12's filled
+  GDS (26 minutes in KLayout). It is run by hand, outside `make signoff`.
 - The release run's DRC leaves out the kit's extra rules, which a release
-  of over 10,000 cells skips. The whole run before it ran them.
+  of over 10,000 cells skips. The whole run before it runs them.
+- No testbench run can fill the event queue, so its drop rule (design
+  review row E4) and the flag's independence of it rest on the equivalence
+  of R13 with the RTL and on reasoning in the specification.
+- None of the sign-off's 50 mutants of the patched RTL (R13) fell on
+  release 1.2's new lines. 21 hand-made mutants of those lines were run once
+  outside make: 20 were caught and the survivor is equivalent.
 
 ## Using it
 
@@ -222,40 +136,44 @@ The test command of every landing is
 
     make test
 
-It runs the sign-off function checks (lock, design, bench, mutants and
-coverage), the flow through placement with its floorplan and scan checks, the
-equivalence of the placed netlist with the RTL, the early sign-off of the
-placed design, the scan shift through every chain, the four-state reset check
-of the RTL and both netlists, the memory BIST test of the placed netlist and
-the macro-pin checks with their cases, the design and bench checks of
-release 1.2's patched RTL and testbench (`make eco1-function`), and the 133
-MHz grade's flow through placement with its floorplan checks, the
-equivalence of its placed netlist with the patched RTL and its early
-sign-off (`make grade133-place grade133-equivalence grade133-early`). A clean
-clone of 35e818f ran it in 21 minutes on a machine that was running a
-whole sign-off beside it, so R12's placement stays in it. `make signoff`
-rebuilds everything from the RTL to the filled GDS and the hand-off views
-(`make handoff`, in build/handoff/), runs the project's own checks on them,
-then every check of the sign-off command, and last the clock-tree and
-hold-cell checks on the sign-off's parasitics; `SIGNOFF_RECORD=--record`
-writes the run's figures to runs/signoff.csv. It does so for release 1.1's
-layout R12 and, beside it, for release 1.2's R13: `make eco1` applies the
-patches of eco/ to a copy of the RTL and testbench, synthesizes the copy,
-and changes R12's final database on its spare cells (eco/connect.tcl,
-eco/route.tcl), and `make eco1-signoff` runs the project's checks, the hand-off
-views (in build/eco1/handoff/) and the sign-off on R13 with
-signoff/vologda_l1d_eco1.toml (`ECO_SIGNOFF_RECORD=--record` records it).
-`make grade133` builds the 133 MHz grade from the patched copy with its own
-constraints (constraints/grade133/) and settings (flow/grade133/) in
-build/grade133/, and `make grade133-signoff` runs the project's checks, the
-hand-off views (in build/grade133/handoff/) and the sign-off on it with
-signoff/vologda_l1d_133.toml (`GRADE_SIGNOFF_RECORD=--record` records it);
-`make signoff` runs it beside R12 and R13. `make grade133-stages` reports
-the worst paths by pipeline stage. Releases 1.1 to 1.3 were built with
-`PNR_THREADS=8`, and the layout is the same only at that thread count. `make model` runs the protocol
-models and `make mutant-proof` the proof of mutant 19, which CI does not
-run. Build results go to build/, and each flow stage is redone only when the
-content of its inputs changes.
+It runs the sign-off's function checks (lock, design, bench, mutants and
+coverage), the flow through placement with its floorplan and scan checks,
+the equivalence of the placed netlist with the RTL, the early sign-off of
+the placed design, the scan shift through every chain, the four-state reset
+check of the RTL and both netlists, the memory BIST test of the placed
+netlist and the macro-pin checks with their cases. It also runs the design
+and bench checks of release 1.2's patched RTL and testbench
+(`make eco1-function`), and the 133 MHz grade's flow through placement with
+its floorplan checks, the equivalence of its placed netlist with the patched
+RTL and its early sign-off
+(`make grade133-place grade133-equivalence grade133-early`). A clean clone
+of 35e818f ran it in 21 minutes on a machine that was running a whole
+sign-off beside it, so R12's placement stays in it.
+
+`make signoff` rebuilds every layout from the RTL to the filled GDS and the
+hand-off views, runs the project's own checks on them, then every check of
+the sign-off command, and last the clock-tree and hold-cell checks on the
+sign-off's parasitics. It does so for three layouts, built one after the
+other and signed off side by side:
+
+| Layout | Build | Sign-off | Configuration | Hand-off views | Record option |
+|---|---|---|---|---|---|
+| R12, release 1.1 | `make flow-final` | `make signoff-r12` | signoff/vologda_l1d.toml | build/handoff/ (`make handoff`) | `SIGNOFF_RECORD=--record` |
+| R13, release 1.2 | `make eco1` | `make eco1-signoff` | signoff/vologda_l1d_eco1.toml | build/eco1/handoff/ | `ECO_SIGNOFF_RECORD=--record` |
+| 133 MHz grade | `make grade133` | `make grade133-signoff` | signoff/vologda_l1d_133.toml | build/grade133/handoff/ | `GRADE_SIGNOFF_RECORD=--record` |
+
+`make eco1` applies the patches of eco/ to a copy of the RTL and testbench,
+synthesizes the copy and changes R12's final database on its spare cells
+(eco/connect.tcl, eco/route.tcl). `make grade133` builds the grade from the
+patched copy with its own constraints (constraints/grade133/) and settings
+(flow/grade133/) in build/grade133/, and `make grade133-stages` reports its
+worst paths by pipeline stage. The record options write a run's figures to
+runs/signoff.csv. Releases 1.1 to 1.3 were built with `PNR_THREADS=8`, and
+the layout is the same only at that thread count.
+
+`make model` runs the protocol models and `make mutant-proof` the proof of
+mutant 19, which CI does not run. Build results go to build/, and each flow
+stage is redone only when the content of its inputs changes.
 
 ## Documents
 
@@ -263,4 +181,5 @@ content of its inputs changes.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet
 - doc/design_review.rst: the review table
 - doc/integration.rst: integration notes for the chip team
-- runs/: the run table and the records of the runs that decided something
+- runs/: the run table and the records of the runs that decided something,
+  among them the record of each release
