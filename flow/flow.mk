@@ -198,7 +198,7 @@ CLOCK_TREE = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) 
 clock-tree: $(FINAL_DEF)
 	mkdir -p $(CLOCK_TREE_WORK)
 	status=0; \
-	$(foreach corner,slow typ fast,CLOCK_CORNER=$(corner) CLOCK_SPEF=$(FINAL_SPEF_$(corner)) \
+	$(foreach corner,slow typ fast,CLOCK_CORNER=$(corner) CLOCK_SPEF=$(FINAL_SPEF_$(corner)) CLOCK_ARRIVALS=$(CLOCK_TREE_WORK)/$(corner)_arrivals.txt \
 	  CLOCK_INSERTION_TARGET="$(CLOCK_INSERTION_TARGET)" CLOCK_SKEW_TARGET="$(CLOCK_SKEW_TARGET)" \
 	  CLOCK_MACRO_OFFSET_TARGET="$(CLOCK_MACRO_OFFSET_TARGET)" CLOCK_MACRO_WINDOW="$(CLOCK_MACRO_WINDOW)" \
 	  $(CLOCK_TREE) > $(CLOCK_TREE_WORK)/$(corner).log || status=1; \

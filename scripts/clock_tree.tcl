@@ -96,6 +96,28 @@ foreach pin [all_registers -clock_pins] {
   dict set sinks $clock registers $instance $time
   dict set register_clock $instance $clock
 }
+# every register's arrival with its leaf, for the records and the skew stage
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+  set file [open $::env(CLOCK_ARRIVALS) w]
+  foreach pin [all_registers -clock_pins] {
+    set instance [get_full_name [$pin instance]]
+    if {![dict exists $register_clock $instance]} {
+      continue
+    }
+    set clock [dict get $register_clock $instance]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "clock tree: no single driver of the clock net at $instance"
+      exit 1
+    }
+    set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+    puts $file [format "%s %s %.6f %s %s %s %d" $clock $instance [dict get $sinks $clock registers $instance] \
+      [get_full_name $net] [get_full_name [$driver instance]] [get_property [$driver instance] ref_name] $loads]
+  }
+  close $file
+}
+
 foreach macro $macros {
   foreach name {A_CLK A_BIST_CLK} {
     set pin [get_pins [get_full_name $macro]/$name]

@@ -3,8 +3,8 @@ design = "flow/grade133/design.json"
 
 [files]
 synth = "build/grade133/synth/vologda_l1d.v"
-def = "build/grade133/flow/vologda_l1d_final.def"
-gds = "build/grade133/flow/vologda_l1d_final.gds"
+def = "build/grade133/skew/vologda_l1d_final.def"
+gds = "build/grade133/skew/vologda_l1d_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

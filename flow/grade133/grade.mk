@@ -7,8 +7,6 @@ GRADE_SYNTH := $(GRADE_WORK)/synth/vologda_l1d.v
 GRADE_FLOW_WORK := $(abspath $(GRADE_WORK))/flow
 GRADE_RESULTS := $(GRADE_FLOW_WORK)/results/$(FLOW_STAGE)
 GRADE_REPORTS := $(GRADE_FLOW_WORK)/reports/$(FLOW_STAGE)
-GRADE_DEF := $(GRADE_FLOW_WORK)/vologda_l1d_final.def
-GRADE_NETLIST := $(GRADE_RESULTS)/6_final.v
 GRADE_SIGNOFF_CONFIG := signoff/vologda_l1d_133.toml
 GRADE_SIGNOFF_OUT := $(SIGNOFF_OUT)/vologda_l1d_133
 GRADE_SIGNOFF_RUN = signoff run $(GRADE_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -30,15 +28,21 @@ GRADE_CLOCK_WINDOW := slow 0.30 1.00 typ 0.00 1.00 fast 0.00 1.00
 GRADE_SYNTHESIS = SYNTH_DIR=$(GRADE_WORK)/synth SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(GRADE_SDC_DIR)/vologda_l1d.sdc
 GRADE_FLOW = $(GRADE_SYNTHESIS) FLOW_WORK=$(GRADE_FLOW_WORK) FLOW_CONFIG=$(abspath $(GRADE_DIR))/config.mk \
   FLOW_EXTRA_SOURCES=$(abspath $(GRADE_DIR))/config.mk \
-  FLOW_TREE_SOURCES="$(wildcard $(abspath $(GRADE_DIR))/*.tcl) $(abspath $(GRADE_DIR))/route.mk" \
+  FLOW_TREE_SOURCES="$(foreach script,macro_branch pre_tree tree_repair,$(abspath $(GRADE_DIR))/$(script).tcl) $(abspath $(GRADE_DIR))/route.mk" \
   FLOW_SDC_FILE=$(abspath $(GRADE_FLOW_SDC)) MODE_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EQCHECK_DIR=$(GRADE_WORK)/eqcheck \
   EQCHECK_DESIGN=$(GRADE_DIR)/design.json CLOCK_MACRO_WINDOW="$(GRADE_CLOCK_WINDOW)"
 GRADE_TESTS = $(GRADE_FLOW) TEST_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
   SCAN_DIR=$(GRADE_WORK)/scan XCHECK_DIR=$(GRADE_WORK)/xcheck BIST_DIR=$(GRADE_WORK)/bist PIN_DIR=$(GRADE_WORK)/pins
+
+# the grade's final layout comes out of its skew stage
+include $(GRADE_DIR)/skew.mk
+GRADE_DEF := $(SKEW_DEF)
+GRADE_NETLIST := $(SKEW_RESULTS)/6_final.v
+GRADE_LAYOUT = -o $(SKEW_DEF) -o $(SKEW_GDS) FINAL_DEF=$(SKEW_DEF) FINAL_GDS=$(SKEW_GDS) \
+  FINAL_SPEF=$(SKEW_RESULTS)/6_final.spef FLOW_RESULTS=$(SKEW_RESULTS) FLOW_REPORTS=$(SKEW_REPORTS)
 GRADE_HANDOFF = HANDOFF_DIR=$(GRADE_WORK)/handoff HANDOFF_WORK=$(GRADE_WORK)/handoff_work HANDOFF_SDC_SUBDIR=grade133 \
-  HANDOFF_ODB=$(GRADE_RESULTS)/6_final.odb HANDOFF_SPEF=$(GRADE_RESULTS)/6_final.spef \
-  HANDOFF_GDS=$(GRADE_FLOW_WORK)/vologda_l1d_final.gds
+  HANDOFF_ODB=$(SKEW_RESULTS)/6_final.odb HANDOFF_SPEF=$(SKEW_RESULTS)/6_final.spef HANDOFF_GDS=$(SKEW_GDS)
 GRADE_SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(GRADE_SIGNOFF_OUT))/parasitics/$(corner).spef)
 
@@ -60,9 +64,11 @@ grade133-early: grade133-place
 grade133-stages: grade133-place
 	$(MAKE) --no-print-directory stage-paths $(GRADE_FLOW)
 
-# layout to the filled GDS; the flow's stages are not safe under make -j
+# layout to the filled GDS and the skew stage; the flow's stages are not
+# safe under make -j
 grade133: eco1-src $(GRADE_FLOW_SDC)
 	$(MAKE) --no-print-directory -j1 flow-final $(GRADE_FLOW)
+	$(MAKE) --no-print-directory -j1 $(SKEW_DEF) $(GRADE_FLOW)
 
 # one stage of the flow, such as grade133-flow-cts
 grade133-flow-%: eco1-src $(GRADE_FLOW_SDC)
@@ -76,9 +82,9 @@ grade133-do-%: eco1-src $(GRADE_FLOW_SDC)
 # the project's checks on the grade's layout, with the views and tests of
 # the patched design
 grade133-checks: grade133
-	$(MAKE) --no-print-directory flow-routed-picture handoff handoff-cases $(GRADE_FLOW) $(GRADE_HANDOFF)
+	$(MAKE) --no-print-directory flow-routed-picture handoff handoff-cases $(GRADE_FLOW) $(GRADE_LAYOUT) $(GRADE_HANDOFF)
 	python3 scripts/power_taps.py --def $(GRADE_DEF) --lines flow/supply_lines.txt --out signoff/power_sources_133.toml
-	$(MAKE) --no-print-directory $(GRADE_FLOW) layout-check clock-slew clock-slew-cases fill-timing fill-timing-cases \
+	$(MAKE) --no-print-directory $(GRADE_FLOW) $(GRADE_LAYOUT) layout-check clock-slew clock-slew-cases fill-timing fill-timing-cases \
 	  POWER_SOURCES=$(abspath signoff/power_sources_133.toml)
 	$(MAKE) --no-print-directory $(GRADE_TESTS) scan-shift scan-shift-cases xcheck-layout xcheck LAYOUT_NETLIST=$(GRADE_NETLIST)
 	$(MAKE) --no-print-directory $(GRADE_TESTS) bist bist-synth BIST_NETLIST=$(GRADE_NETLIST) BIST_SYNTH_NETLIST=$(GRADE_SYNTH)
@@ -95,7 +101,7 @@ grade133-signoff-run: grade133
 	$(GRADE_SIGNOFF_RUN) $(GRADE_SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT)
 	status=0; \
 	for check in clock-tree clock-tree-cases hold-cost hold-cost-cases; do \
-	  $(MAKE) --no-print-directory $(GRADE_FLOW) $$check $(GRADE_SIGNOFF_PARASITICS) || status=1; \
+	  $(MAKE) --no-print-directory $(GRADE_FLOW) $(GRADE_LAYOUT) $$check $(GRADE_SIGNOFF_PARASITICS) || status=1; \
 	done; \
 	exit $$status
 
