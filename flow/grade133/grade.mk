@@ -109,5 +109,13 @@ grade133-signoff:
 	$(MAKE) -j1 grade133
 	$(MAKE) -j2 grade133-checks grade133-signoff-run
 
+# the grade's release run on the same build
+grade133-release: grade133
+	$(GRADE_SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/grade133_release
+
+# lock, design and bench of the grade at 7.5 ns, for every landing
+grade133-function: eco1-src
+	$(GRADE_SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_OUT)/grade133_function
+
 .PHONY: grade133-synth grade133-place grade133-equivalence grade133-early grade133-stages grade133
-.PHONY: grade133-checks grade133-signoff-run grade133-signoff
+.PHONY: grade133-checks grade133-signoff-run grade133-signoff grade133-release grade133-function
