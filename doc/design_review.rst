@@ -15,8 +15,9 @@ controller, the load pipeline, the spare-cell script and the sign-off's
 notes on ECOs. Rows G1 to G4 are the review of release 1.3, the 133 MHz
 grade, by a reader who saw the requirements and the whole plan and
 recomputed L1, L2, L3, the port paths, hold with the macros clocked early,
-the memory BIST paths, the clock targets and the drop at 7.5 ns.
-Each row's fix is in the specification. In the last column, ``test=NAME`` is a
+the memory BIST paths, the clock targets and the drop at 7.5 ns. Row G5
+was found by release 1.3's sign-off run of the grade, and its fix is in the
+testbench patch. Each other row's fix is in the specification. In the last column, ``test=NAME`` is a
 run of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
@@ -409,3 +410,21 @@ run of the testbench, selected with ``+test=NAME``.
      - The specification's budgets use both figures.
      - The specification's L1 and L2 rows at 7.5 ns, and the sign-off's
        final timing of L1 and L2 in func and mbist on the grade
+   * - G5
+     - ``test=repeat_flag`` places a STATUS read or a clear_repeat a whole
+       number of ``reg_clk`` periods ahead, on the first period that leaves
+       the hard-fault load its time, and stops when that period's edge lies
+       within 0.1 ns of a ``clk`` edge. At 8.333 ns a ``reg_clk`` period is
+       four ``clk`` periods, so the phase never moves. At 7.5 ns it moves by
+       3.333 ns a period, and the read 3 cycles after the response lands
+       0.087 ns before a ``clk`` edge (cycle 1276), so the run stops on its
+       own guard on the RTL and both netlists.
+     - low
+     - The search passes over a period whose edge lies within the band and
+       takes the next one, up to ``align_search`` periods (8 unless given as
+       a plusarg), and logs the period that each command took. The band and
+       every check after the alignment stay as they were.
+     - ``test=repeat_flag`` in the grade's sign-off bench and gate
+       simulation at 7.5 ns, and in R13's at 8.333 ns with the same periods
+       as before; ``make align-cases``, where a bound of zero stops the run
+       on the guard
