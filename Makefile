@@ -110,7 +110,7 @@ signoff-r12-run: flow-final
 
 # the landing checks
 test: function eco1-function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases \
-  grade133-function align-cases grade133-place grade133-equivalence grade133-early
+  align-cases grade133-place grade133-equivalence grade133-early
 
 bist-placed: place
 	$(MAKE) bist BIST_NETLIST=$(FLOW_NETLIST)

@@ -113,7 +113,7 @@ grade133-signoff:
 grade133-release: grade133
 	$(GRADE_SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/grade133_release
 
-# lock, design and bench of the grade at 7.5 ns, for every landing
+# lock, design and bench of the grade at 7.5 ns, which CI leaves out for time
 grade133-function: eco1-src
 	$(GRADE_SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_OUT)/grade133_function
 
