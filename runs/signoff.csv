@@ -25,14 +25,14 @@ vologda_l1d_133,core_area_um2,3.09412e+06
 vologda_l1d_133,die_area_um2,3.25293e+06
 vologda_l1d_133,excepted_endpoints,5616
 vologda_l1d_133,exceptions,7
-vologda_l1d_133,hold_slack_ns,0.075199
+vologda_l1d_133,hold_slack_ns,0.075201
 vologda_l1d_133,max_delays_ns,7.5
 vologda_l1d_133,period_ns,7.5
-vologda_l1d_133,power_mw,99.9102
-vologda_l1d_133,setup_slack_ns,0.433301
+vologda_l1d_133,power_mw,99.9088
+vologda_l1d_133,setup_slack_ns,0.378741
 vologda_l1d_133,synth_cells,31623
 vologda_l1d_133,timed_endpoints,53510
-vologda_l1d_133,wire_length_um,3.416e+06
+vologda_l1d_133,wire_length_um,3.41599e+06
 vologda_l1d_eco1,bench_load_hit_latency_cycles,4
 vologda_l1d_eco1,bench_load_hits_per_cycle,1
 vologda_l1d_eco1,bench_workload_end_ns,27819.7
