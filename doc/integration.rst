@@ -611,7 +611,7 @@ map. ``make signoff`` runs it with the views.
 133 MHz grade
 -------------
 
-Release 1.3 is the block for the MCU's faster part, in which ``clk`` runs at
+Releases 1.3 and 1.4 are the block for the MCU's faster part, in which ``clk`` runs at
 7.5 ns (133 MHz) in func and mbist. It has the function, registers and pins
 of release 1.2 and the outline, pin order and sides, supply pins, taps and
 TopMetal2 corridor of release 1.1, so its GDS takes the same place in the
@@ -623,10 +623,13 @@ Inside the block the twelve SRAM macros are clocked by a branch of their
 own, ahead of the registers that drive and capture them, which gives the
 macro reads the margin that 7.5 ns takes from them. This is internal to the
 block: the chip sees one ``clk`` pin, and the timing models give the
-insertion delay of the registers. On the final layout (run R18) the registers'
-physical insertion delay is 1.480 to 1.682 ns at the slow corner, 0.949 to 1.066 ns at
-the typical and 0.642 to 0.733 ns at the fast one, and the macros lead the mean
-of their registers by 0.450 to 0.664, 0.220 to 0.397 and 0.106 to 0.264 ns.
+insertion delay of the registers. On the final layout of release 1.4 (run
+R22) the registers' physical insertion delay is 1.492 to 1.682 ns at the
+slow corner, 0.952 to 1.066 ns at the typical and 0.642 to 0.733 ns at the
+fast one, and the macros lead the mean of their registers by 0.450 to 0.664,
+0.220 to 0.397 and 0.106 to 0.264 ns. Release 1.4 is release 1.3's layout
+with one register's leaf driver changed to a delay cell, which brings the
+slow corner's register skew within its target, and is the grade's hand-off.
 
 The scan chains are stitched again by the grade's own layout, with the same
 eight chains, ports and clocks. Their lengths and first and last flops are
@@ -637,7 +640,7 @@ spare cell.
 
 The block draws 99.91 mW at the typical corner on the back-to-back hit
 workload at 7.5 ns, and its drop below the taps is 0.91% on VDD and
-0.89% on VSS against its 1.6% share (run R18). A chip that holds the sum to
+0.89% on VSS against its 1.6% share (runs R18 and R22). A chip that holds the sum to
 the same 1.6% keeps the rest for its grid and lines above the taps.
 
 ``make grade133-signoff`` writes the grade's hand-off views into
@@ -661,7 +664,7 @@ Identification
 --------------
 
 ID (0x4C31_4430) and CONFIG (0x0000_4410) read the same values in releases
-1.1, 1.2 and 1.3, because the 133 MHz grade has the function of release 1.2.
+1.1 to 1.4, because the 133 MHz grade has the function of release 1.2.
 Software tells the 133 MHz grade by the MCU's part number, since the grade
 is the block of the MCU's faster part. ID and CONFIG do not tell release 1.1
 from release 1.2, and STATUS[3] and CONTROL[3] are present from release 1.2

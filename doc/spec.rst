@@ -1538,17 +1538,59 @@ them. Spare flops that the tree reaches before 99% of the other registers
 at the slow or the fast corner get an sg13g2_buf_2 ahead of their clock pin,
 because the builder gives a spare flop at the end of a channel or on the
 south strip a leaf of its own, whose light load brings it up to 0.05 ns
-before the rest. The slow corner's register skew still misses its target by
-0.002 ns in R18, and stands as a listed miss (see the record of R16 to R21).
+before the rest. With these the slow corner's register skew still missed
+its target by 0.002 ns in R18, where ``u_load_pipe.l3_address[11]`` stood
+alone on a leaf 0.012 ns before the next register. Changes to the tree
+script before routing judge the early sinks on placement parasitics, which
+do not rank them as the routed layout does (runs R16 to R21), so the last
+step is taken on the routed database.
+
+Skew stage
+~~~~~~~~~~
+
+The grade's final layout comes out of a skew stage on the routed and filled
+database. Each round extracts the layout with the sign-off's extraction and
+measures every register's clock arrival at the three corners, as ``make
+clock-tree`` does. A register that arrives earlier than the latest register
+of its clock less the skew target and a margin of 0.005 ns sets the skew.
+When it stands alone on its leaf, the leaf driver is replaced by the next
+cell of a ladder that has the outline of the tree's sg13g2_buf_4 leaf
+buffer: sg13g2_dlygate4sd1_1, then sg13g2_dlygate4sd2_1. No cell moves and
+the fill stays, and only the leaf's input and output nets are routed again.
+A register that shares its leaf is left, because the change would move its
+neighbours too. The stage stops when no register sets the skew, or after
+three changed rounds, and its last layout is the grade's.
+
+On R18 one round replaced the leaf driver of ``u_load_pipe.l3_address[11]``
+by sg13g2_dlygate4sd1_1, which gives the layout R22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow / typical / fast (ns)
+     - R18
+     - R22
+   * - Arrival of ``u_load_pipe.l3_address[11]``
+     - 1.480 / 0.949 / 0.649
+     - 1.579 / 1.009 / 0.686
+   * - Earliest register
+     - 1.480 / 0.949 / 0.642
+     - 1.492 / 0.952 / 0.642
+   * - Latest register
+     - 1.682 / 1.066 / 0.733
+     - 1.682 / 1.066 / 0.733
+   * - Register skew (target 0.20 / 0.15 / 0.10)
+     - 0.202 / 0.117 / 0.091
+     - 0.190 / 0.115 / 0.091
 
 Budgets at 7.5 ns
 ~~~~~~~~~~~~~~~~~
 
 Worst setup slack at the slow corner, by stage, before the tree (ideal
-clocks, placement parasitics, run R14) and on the final layout with the
-sign-off's extraction (run R18). ``make grade133-stages`` writes the first,
-and with ``STAGE_ODB`` set to the final database and ``STAGE_SPEF_DIR`` to the
-sign-off's parasitics it writes the second.
+clocks, placement parasitics, run R14) and on the final layouts with the
+sign-off's extraction (runs R18 and R22). ``make grade133-stages`` writes
+the first, and with ``STAGE_ODB`` set to the final database and
+``STAGE_SPEF_DIR`` to the sign-off's parasitics it writes the others.
 
 .. list-table::
    :header-rows: 1
@@ -1556,27 +1598,44 @@ sign-off's parasitics it writes the second.
    * - Stage
      - Placed, R14 (ns)
      - Final, R18 (ns)
+     - Final, R22 (ns)
    * - L1, request register to the macro pins (func)
      - +2.371
+     - +1.595
      - +1.595
    * - L1, BIST controller to the macros' BIST pins (mbist)
      - +2.713
      - +2.274
+     - +2.274
    * - L2, macro read to the capture registers
      - +0.158
+     - +0.433
      - +0.433
    * - L3, capture registers onward
      - +1.067
      - +0.932
+     - +0.931
    * - Core port inputs / outputs
      - +0.780 / +2.098
+     - +0.974 / +1.971
      - +0.974 / +1.971
    * - AXI inputs / outputs
      - +0.680 / +1.460
      - +0.671 / +1.257
+     - +0.671 / +1.257
    * - Register port inputs / outputs
      - +15.784 / +15.629
      - +15.764 / +15.627
+     - +15.764 / +15.627
+   * - Any path
+     - 
+     - +0.433 (L2)
+     - +0.378, ``u_load_pipe.l3_address[11]`` to ``u_load_pipe.rsp_rdata[10]``
+
+In R22 the skew stage clocks ``u_load_pipe.l3_address[11]`` 0.099 ns later
+at the slow corner, and its path to the response data becomes the worst of
+the design at +0.378 ns. It starts at the load's address register and is in
+none of the stages above.
 
 L1 runs from the request register through the arbiter to the macro pins.
 The enables need up to 0.97 ns of setup, so (7.5 - 0.25 - 0.97 - 0.15 -
@@ -1597,7 +1656,7 @@ Power and drop
 At 7.5 ns every cycle of the workload draws about 11% more current than at
 8.333 ns. The sign-off measures 99.91 mW on the workload at the typical
 corner and a drop of 0.91% on VDD and 0.89% on VSS, against 1.6%
-(run R18).
+(runs R18 and R22).
 
 Verification
 ------------

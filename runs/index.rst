@@ -407,10 +407,20 @@ router's count after detailed routing.
      - not read
      - not read
      - r16_grade_skew
+   * - R22
+     - R18 after the skew stage, one leaf driver an sg13g2_dlygate4sd1_1
+     - filled GDS, whole sign-off run from a clean clone
+     - +0.379
+     - 0
+     - +0.075
+     - 0 (R18's)
+     - 0
+     - 803,084
+     - r22_release_1_4
 
 runs/signoff.csv holds the main figures of the whole sign-off runs of R12
 (``vologda_l1d``), R13 (``vologda_l1d_eco1``) and the 133 MHz grade's R18
-(``vologda_l1d_133``). The grade's rows before R18 come from sign-off runs
+and R22 (``vologda_l1d_133``). The grade's rows before R18 come from sign-off runs
 with ``--only`` on timing and clocks, and their slack is at 7.5 ns. It is written by ``signoff
 run`` with ``--record`` and must not be edited. Each later whole run compares its figures with it.
 
