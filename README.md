@@ -8,8 +8,9 @@ replays. A load hit answers 4 cycles after its request, one load hit every
 cycle, with a 16-entry store buffer that forwards by byte, four line-fill
 buffers and an AXI4 master toward L2. The block is one flat level,
 `vologda_l1d`, in IHP SG13G2 at 120 MHz: about 31,700 cells after synthesis
-of the frozen RTL and twelve SRAM macros. Release 1.3 is a 133 MHz grade of
-the same function for the MCU's faster part, in the same outline.
+of the frozen RTL and twelve SRAM macros. Releases 1.3 and 1.4 are a 133 MHz
+grade of the same function for the MCU's faster part, in the same outline,
+and release 1.4 is the one signed off.
 
 ![layout of the 133 MHz grade](doc/layout_grade133.png)
 
@@ -27,7 +28,7 @@ Signal wires and fill are not drawn.
 | 1.1 | 120 MHz | 439c375 | R12 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.2 | 120 MHz | 0d3bd24 | R13 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; SIGNOFF FAIL, release run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
-| 1.4 | 133 MHz | 3e4e611 | R22 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
+| 1.4 | 133 MHz | 3e4e611 | R22 | SIGNOFF PASS on `vologda_l1d_133`, whole and release run; timing with fill pending (`tool:`) |
 
 Release 1.4 is the 133 MHz grade signed off. Its layout R22 is release 1.3's
 R18 after the grade's skew stage, and its testbench patch passes over a
@@ -41,7 +42,8 @@ allowed: R12's run was stopped by hand so that R13's could start, and
 R13's whole and release runs were still running when release 1.4 was
 recorded (record r22_release_1_4). R12's and R13's final DEFs in that build
 equal releases 1.1's and 1.2's, and their last whole and release runs
-ended SIGNOFF PASS.
+ended SIGNOFF PASS. The commits after 3e4e611 change documents, runs/, the
+tool notes and the generated source line of signoff/power_sources_133.toml.
 
 How each release was built and run, its sign-off lines and what it left
 unrun are in its record:
@@ -100,6 +102,11 @@ one register alone on its leaf a delay cell as its leaf driver.
 | Metal-only change: cells added, removed, moved and resized; nets routed again | 0; at most 50 (bound from the mapping) |  | 0, 0, 0, 0; 39 |  | sign-off R13, frozen check |
 
 Open items and what was not run:
+
+- In the build of 3e4e611, R12's sign-off run was stopped by hand after 28
+  minutes, and R13's whole and release runs had not ended when release 1.4
+  was recorded, so that `make signoff` has no verdict for R12 and R13. The
+  runs take turns, and one `make signoff` takes about five hours here.
 
 - CI does not run the grade's bench at 7.5 ns (`make grade133-function`,
   about 8 minutes), because with it a clean clone took 32.5 minutes. The
