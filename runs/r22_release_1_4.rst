@@ -183,7 +183,7 @@ checks on its parasitics then passed:
 
 The grade's release run (``signoff run signoff/vologda_l1d_133.toml
 --release``, which ``make grade133-release`` runs) on the same build passed,
-and its record check found every figure equal to the whole run's:
+and its record check passed on all 19 recorded figures:
 
 .. code-block:: text
 
