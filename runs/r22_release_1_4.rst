@@ -190,9 +190,18 @@ and its record check passed on all 19 recorded figures:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS vologda_l1d_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-R12's whole run was stopped by hand (see below). R13's whole run, in its
-turn after it, and its release run, started after the grade's release run,
-were still running when this release was recorded.
+R12's whole run was stopped by hand (see below). R13's whole run came in
+its turn after it, with release 1.4's testbench patch, and its clock-tree
+and hold-cell checks then passed (skew 0.196 / 0.124 / 0.093 ns, 587 hold
+cells, +2.341 ns):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vologda_l1d_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+R13's release run, started after the grade's release run, was still
+running when this release was recorded.
 
 Against R18
 -----------
@@ -276,7 +285,8 @@ What was not run, or failed
   the machine, and the memory limit stopped the R13 run. The R12 run was
   then stopped by hand after 28 minutes, so that R13's turn could start
   within the session, and ``make signoff`` went on to R13 and ended with an
-  error for R12's missing report. R12's final DEF in this build equals
+  error for R12's missing report.
+* R13's release run had not ended when this release was recorded. R12's final DEF in this build equals
   release 1.1's, and its inputs to the sign-off are those of release 1.3's
   build, whose R12 run ended SIGNOFF PASS with 30 checks passed (record
   r18_release_1_3).

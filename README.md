@@ -36,13 +36,14 @@ R18 after the grade's skew stage, and its testbench patch passes over a
 within 0.1 ns of a `clk` edge. `make signoff` on a clean clone of 3e4e611
 with an empty build folder ended SIGNOFF PASS on `vologda_l1d_133` (29
 checks passed, recorded in runs/signoff.csv), and the grade's release run
-on the same build ended SIGNOFF PASS (30 passed, record equal). The runs
-took turns, and one of them took longer than this release's session
-allowed: R12's run was stopped by hand so that R13's could start, and
-R13's whole and release runs were still running when release 1.4 was
-recorded (record r22_release_1_4). R12's and R13's final DEFs in that build
-equal releases 1.1's and 1.2's, and their last whole and release runs
-ended SIGNOFF PASS. The commits after 3e4e611 change documents, runs/, the
+on the same build ended SIGNOFF PASS (30 passed, record equal). R13,
+whose testbench patch changed, ended SIGNOFF PASS on `vologda_l1d_eco1` in
+its turn (31 passed, record equal), and its project checks passed. The
+whole sequence takes longer than this release's session allowed: R12's
+run was stopped by hand so that R13's could start, and R13's release run
+was still running when release 1.4 was recorded (record r22_release_1_4).
+R12's final DEF in that build equals release 1.1's, and its last whole run
+(release 1.3's build) ended SIGNOFF PASS. The commits after 3e4e611 change documents, runs/, the
 tool notes and the generated source line of signoff/power_sources_133.toml.
 
 How each release was built and run, its sign-off lines and what it left
@@ -104,8 +105,8 @@ one register alone on its leaf a delay cell as its leaf driver.
 Open items and what was not run:
 
 - In the build of 3e4e611, R12's sign-off run was stopped by hand after 28
-  minutes, and R13's whole and release runs had not ended when release 1.4
-  was recorded, so that `make signoff` has no verdict for R12 and R13. The
+  minutes, so `make signoff` ended with an error for R12's missing report,
+  and R13's release run had not ended when release 1.4 was recorded. The
   runs take turns, and one `make signoff` takes about five hours here.
 
 - CI does not run the grade's bench at 7.5 ns (`make grade133-function`,
