@@ -200,6 +200,15 @@ cells, +2.341 ns):
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS vologda_l1d_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+``make signoff`` took 265 minutes and ended with the levels' verdicts and
+an error for R12:
+
+.. code-block:: text
+
+   sign-off verdict: vologda_l1d_133 SIGNOFF PASS (5 n/a, 29 pass)
+   sign-off verdict: no report at build/signoff/vologda_l1d/report.json
+   sign-off verdict: vologda_l1d_eco1 SIGNOFF PASS (3 n/a, 31 pass)
+
 R13's release run, started after the grade's release run, was still
 running when this release was recorded.
 
