@@ -12,6 +12,13 @@ ran the project's checks on all three side by side and their sign-off runs
 one after another. The grade's whole run recorded its figures in
 runs/signoff.csv (``--record``).
 
+Release 1.4 is commit 2596b47. Its design files, scripts and configuration
+are those of 3e4e611; the commits between add the grade's record to
+runs/signoff.csv, the generated source line of
+signoff/power_sources_133.toml and documents. A second ``make signoff`` on a
+clean clone of 2596b47 gave every level's verdict and the release runs
+(section Release build).
+
 Alignment search of test=repeat_flag
 ------------------------------------
 
@@ -210,7 +217,53 @@ an error for R12:
    sign-off verdict: vologda_l1d_eco1 SIGNOFF PASS (3 n/a, 31 pass)
 
 R13's release run, started after the grade's release run, was still
-running when this release was recorded.
+running when this build was recorded; the release build below ran it.
+
+Release build
+-------------
+
+``make -k signoff PNR_THREADS=8 SIGNOFF_JOBS=10`` ran on a clean clone of
+2596b47 with an empty build folder. Its final DEFs of R12, R13, R18 (before
+the skew stage) and R22 equal those of the build of 3e4e611, and the skew
+stage printed the same lines. The three layouts took 29 minutes, the
+project's checks of all three side by side then took 15 minutes and all
+passed, and the whole runs took their turns without ``--record``, so each
+compared its figures with runs/signoff.csv: the grade's 72 minutes, R12's
+74 and R13's 75. ``make signoff`` took 273 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS vologda_l1d_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vologda_l1d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vologda_l1d_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   sign-off verdict: vologda_l1d_133 SIGNOFF PASS (4 n/a, 30 pass)
+   sign-off verdict: vologda_l1d SIGNOFF PASS (4 n/a, 30 pass)
+   sign-off verdict: vologda_l1d_eco1 SIGNOFF PASS (3 n/a, 31 pass)
+
+Every whole run's record check passed on all 19 recorded figures. The
+clock-tree and hold-cell checks on each run's parasitics passed, with the
+grade's figures above, and R12's and R13's unchanged from releases 1.1
+and 1.2 (R12's lines; R13's are the same):
+
+.. code-block:: text
+
+   clock tree: slow func clk, 6520 register and 24 macro sinks, earliest 1.591 ns (spare_9_0_1),
+     latest 1.787 ns (u_store_buffer.g_entry[7].be[0]$_DFF_P_), skew 0.196 ns, insertion target 1.850 ns,
+     skew target 0.200 ns, pass
+   hold cost: func slow, 587 hold cells (223 sg13g2_dlygate, 364 other), 2 on no timed path, worst setup
+     slack +2.341 ns at hold22525 (sg13g2_dlygate4sd3_1), aim +1.000 ns, 0 below the aim
+
+Beside the turns, with two sign-off runs at most at any time, R13's release
+run (started with the grade's turn, 62 minutes) and then the grade's
+release run (started when the grade's whole run ended, 56 minutes) ran on
+the same build:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vologda_l1d_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vologda_l1d_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Against R18
 -----------
@@ -289,20 +342,13 @@ catch, and 19, which is equivalent).
 What was not run, or failed
 ---------------------------
 
-* R12's whole run did not finish in this build. Beside it, a second run of
-  R13 (in its own folder, to gain time) and the grade's release run shared
-  the machine, and the memory limit stopped the R13 run. The R12 run was
-  then stopped by hand after 28 minutes, so that R13's turn could start
-  within the session, and ``make signoff`` went on to R13 and ended with an
-  error for R12's missing report.
-* R13's release run had not ended when this release was recorded. R12's final DEF in this build equals
-  release 1.1's, and its inputs to the sign-off are those of release 1.3's
-  build, whose R12 run ended SIGNOFF PASS with 30 checks passed (record
-  r18_release_1_3).
-* One whole ``make signoff`` with the runs in turn takes about five hours
-  on this machine. In this build the three layouts took 34 minutes, the
-  project's checks side by side 17 minutes and the grade's whole run 80
-  minutes, most of it in the DRC's extra rules.
+* In the build of 3e4e611, R12's whole run was stopped by hand after 28
+  minutes, once the memory limit had stopped a second R13 run started
+  beside it, and R13's release run had not ended when that build was
+  recorded. The release build of 2596b47 ran both to their verdicts.
+* One whole ``make signoff`` with the runs in turn takes about four and a half hours on
+  this machine (273 minutes for 2596b47), most of it in the whole runs'
+  DRC with the kit's extra rules. The release runs are not part of it.
 * CI does not run the grade's bench (``make grade133-function``): with it a
   clean clone took 32.5 minutes beside a sign-off run.
 * Timing with the metal fill stays the sign-off's ``tool:`` row. It was

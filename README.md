@@ -28,23 +28,22 @@ Signal wires and fill are not drawn.
 | 1.1 | 120 MHz | 439c375 | R12 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.2 | 120 MHz | 0d3bd24 | R13 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; SIGNOFF FAIL, release run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
-| 1.4 | 133 MHz | 3e4e611 | R22 | SIGNOFF PASS on `vologda_l1d_133`, whole and release run; timing with fill pending (`tool:`) |
+| 1.4 | 133 MHz | 2596b47 | R22 | SIGNOFF PASS on `vologda_l1d_133`, whole and release run; in the same `make signoff`, SIGNOFF PASS on `vologda_l1d` and `vologda_l1d_eco1`; timing with fill pending (`tool:`) |
 
 Release 1.4 is the 133 MHz grade signed off. Its layout R22 is release 1.3's
 R18 after the grade's skew stage, and its testbench patch passes over a
 `reg_clk` period in `test=repeat_flag` when that period's edge would fall
-within 0.1 ns of a `clk` edge. `make signoff` on a clean clone of 3e4e611
-with an empty build folder ended SIGNOFF PASS on `vologda_l1d_133` (29
-checks passed, recorded in runs/signoff.csv), and the grade's release run
-on the same build ended SIGNOFF PASS (30 passed, record equal). R13,
-whose testbench patch changed, ended SIGNOFF PASS on `vologda_l1d_eco1` in
-its turn (31 passed, record equal), and its project checks passed. The
-whole sequence takes longer than this release's session allowed: R12's
-run was stopped by hand so that R13's could start, and R13's release run
-was still running when release 1.4 was recorded (record r22_release_1_4).
-R12's final DEF in that build equals release 1.1's, and its last whole run
-(release 1.3's build) ended SIGNOFF PASS. The commits after 3e4e611 change documents, runs/, the
-tool notes and the generated source line of signoff/power_sources_133.toml.
+within 0.1 ns of a `clk` edge. `make signoff` on a clean clone of 2596b47
+with an empty build folder and `PNR_THREADS=8` ended SIGNOFF PASS on all
+three levels, `vologda_l1d_133` (30 checks passed), `vologda_l1d` (30) and
+`vologda_l1d_eco1` (31), each with its record check equal, and every
+project check passed (273 minutes). The grade's release run and R13's
+release run on the same build ended SIGNOFF PASS (30 and 31 passed, record
+equal). R13's testbench patch changed in this release. The design files of
+2596b47 are those of 3e4e611, whose build recorded R22's figures in
+runs/signoff.csv; the commits between add that record, the generated
+source line of signoff/power_sources_133.toml, the tool notes and
+documents (record r22_release_1_4).
 
 How each release was built and run, its sign-off lines and what it left
 unrun are in its record:
@@ -60,8 +59,9 @@ every run is [runs/index.rst](runs/index.rst).
 The figures below come from sign-off runs on clean clones with an empty
 build folder, each of which recorded its whole run in runs/signoff.csv: R12
 from commit 439c375 (release 1.1), R13 from 0d3bd24 (release 1.2) and R22
-from 3e4e611 (release 1.4). All three are built from the RTL frozen at
-commit 1d4d46b with SB_DEPTH 16, R13 and R22 with the patches of eco/, in
+from 3e4e611, whose design files release 1.4 (2596b47) keeps; the whole
+runs of 2596b47's `make signoff` found every recorded figure of the three
+equal. All three are built from the RTL frozen at commit 1d4d46b with SB_DEPTH 16, R13 and R22 with the patches of eco/, in
 the same die of 2264.64 by 1436.40 um with a core of 2224.32 by 1391.04 um.
 R22 is release 1.3's layout R18 after the grade's skew stage, which gave
 one register alone on its leaf a delay cell as its leaf driver.
@@ -104,11 +104,11 @@ one register alone on its leaf a delay cell as its leaf driver.
 
 Open items and what was not run:
 
-- In the build of 3e4e611, R12's sign-off run was stopped by hand after 28
-  minutes, so `make signoff` ended with an error for R12's missing report,
-  and R13's release run had not ended when release 1.4 was recorded. The
-  runs take turns, and one `make signoff` takes about five hours here.
-
+- One `make signoff` takes about four and a half hours here, since the
+  three whole runs take turns (273 minutes for 2596b47). The release runs
+  are not part of it: the grade's (`make grade133-release`) and R13's
+  (`signoff run signoff/vologda_l1d_eco1.toml --release`) ran beside it on
+  the same build, by hand.
 - CI does not run the grade's bench at 7.5 ns (`make grade133-function`,
   about 8 minutes), because with it a clean clone took 32.5 minutes. The
   whole sign-off of the grade runs it, with gate simulation, coverage and
