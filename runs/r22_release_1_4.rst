@@ -228,7 +228,7 @@ the skew stage) and R22 equal those of the build of 3e4e611, and the skew
 stage printed the same lines. The three layouts took 29 minutes, the
 project's checks of all three side by side then took 15 minutes and all
 passed, and the whole runs took their turns without ``--record``, so each
-compared its figures with runs/signoff.csv: the grade's 72 minutes, R12's
+compared its figures with runs/signoff.csv: the grade's 71 minutes, R12's
 74 and R13's 75. ``make signoff`` took 273 minutes and ended:
 
 .. code-block:: text
@@ -352,9 +352,11 @@ What was not run, or failed
 * CI does not run the grade's bench (``make grade133-function``): with it a
   clean clone took 32.5 minutes beside a sign-off run.
 * Timing with the metal fill stays the sign-off's ``tool:`` row. It was
-  tried again on the grade with version 1.6d: the final DEF with the GDS's
-  828,451 fill shapes in its fill section gave a SPEF identical to the one
-  without at every corner. The own check gives setup +0.435 ns with fill
+  tried again on the grade with version 1.6d: R18's final DEF with its
+  GDS's 828,451 fill shapes in its fill section gave a SPEF identical to the
+  one without at every corner, and so did R22's with 828,496 in the release
+  build (``--only parasitics`` against the whole run's SPEF, equal but for
+  the date). The own check gives setup +0.435 ns with fill
   and +0.443 ns without, and hold +0.061 ns with fill.
 * The skew stage changes only registers that stand alone on their leaf, and
   its ladder holds two delay cells. R22's slow skew is 0.010 ns under its

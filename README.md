@@ -130,9 +130,10 @@ Open items and what was not run:
   `make fill-timing` times the GDS's fill as grounded metal and gives setup
   +0.927 ns with fill and +0.914 ns without, and hold +0.083 ns, on R12 and
   R13. On R22 it gives +0.435 ns, +0.443 ns and +0.061 ns. It was tried
-  again on the grade with the sign-off's version 1.6d: the final DEF with
-  the GDS's 828,451 fill shapes in its fill section gave a SPEF identical to
-  the one without at every corner.
+  again with the sign-off's version 1.6d on the grade's R18 and, in the
+  release build of 2596b47, on R22: the final DEF with the GDS's 828,451
+  (R18) and 828,496 (R22) fill shapes in its fill section gave a SPEF
+  identical, but for its date, to the one without at every corner.
 - The sign-off's mutant score is 26 of 30 (R12, R13, R22). Three survivors
   change only macro or clock-gate pins, which the sign-off's testbench may
   not observe, and the project's pin checks catch all three. The fourth
