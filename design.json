@@ -69,7 +69,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=register",
       "+test=mbist",
-      "+test=cases"
+      "+test=cases",
+      "+test=repeat_flag"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,6 +93,7 @@ module l1d_load_pipe
   output logic [2:0]          rsp_id,
   output logic [63:0]         rsp_rdata,
   output logic                rsp_error,
+  output logic                rsp_repeat_error,
 
   // parity events
   output logic                pipe_event_valid,
@@ -422,6 +423,11 @@ module l1d_load_pipe
   assign tag_log_way = way_encode(lowest_onehot4(tag_error));
   assign charge_log = is_load & charged_twice & ~hit & ~|tag_error & ~failed_replay;
   assign data_log = is_load & data_event | charge_log;
+
+  // A load that ends with a repeated parity error logs a repeated event in
+  // this cycle, so the decision is taken where the events leave l3, ahead of
+  // the queue that may drop them.
+  assign rsp_repeat_error = tag_log & tag_log_kind[2] | data_log & data_log_kind[2];
 
   always_comb begin
     if (charge_log) begin

@@ -14,6 +14,7 @@ module l1d_recovery #(
   output logic [31:0] cmd_rdata,
 
   // error events
+  input  logic        pipe_repeat_error,
   input  logic        pipe_event_valid,
   input  logic [2:0]  pipe_event_kind,
   input  logic [6:0]  pipe_event_set,
@@ -127,6 +128,8 @@ module l1d_recovery #(
   logic                      clear_counters;
   logic                      clear_log;
   logic                      start_invalidate;
+  logic                      clear_repeat;
+  logic                      repeat_seen;
   logic [31:0]               read_value;
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] candidates);
@@ -185,6 +188,7 @@ module l1d_recovery #(
   assign clear_counters = write_control && cmd_wdata[1];
   assign clear_log = write_control && cmd_wdata[2];
   assign start_invalidate = write_control && cmd_wdata[0];
+  assign clear_repeat = write_control && cmd_wdata[3];
 
   // log clears, then events
   // a clear in the same cycle as an event goes first, and the event is
@@ -329,6 +333,17 @@ module l1d_recovery #(
     end
   end
 
+  // hard-fault flag
+  // set by the load's own response, ahead of the event queue, so an event
+  // that the queue or the log drops still sets it
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      repeat_seen <= 1'b0;
+    end else begin
+      repeat_seen <= pipe_repeat_error || (repeat_seen && !clear_repeat);
+    end
+  end
+
   // invalidate-all
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
@@ -356,7 +371,7 @@ module l1d_recovery #(
     end else begin
       case (cmd_addr)
         ADDR_ID: read_value = 32'h4C31_4430;
-        ADDR_STATUS: read_value = {15'd0, invalidate_request, 8'd0, valid_entries, 1'b0, log_overflow, mbist_fail, mbist_done};
+        ADDR_STATUS: read_value = {15'd0, invalidate_request, 8'd0, valid_entries, repeat_seen, log_overflow, mbist_fail, mbist_done};
         ADDR_INJECT: read_value = {22'd0, inject_tag_bit, 2'b00, inject_data_lane, inject_sticky, inject_tag_arm, inject_data_arm};
         ADDR_COUNT_TAG: read_value = {16'd0, count_tag};
         ADDR_COUNT_DATA: read_value = {16'd0, count_data};

@@ -232,6 +232,7 @@ module vologda_l1d #(
   logic [31:0]         cmd_wdata;
   logic                cmd_done;
   logic [31:0]         cmd_rdata;
+  logic                pipe_repeat_error;
   logic                pipe_event_valid;
   logic [2:0]          pipe_event_kind;
   logic [6:0]          pipe_event_set;
@@ -725,6 +726,7 @@ module vologda_l1d #(
     .rsp_id                (core_rsp_id),
     .rsp_rdata             (core_rsp_rdata),
     .rsp_error             (core_rsp_error),
+    .rsp_repeat_error      (pipe_repeat_error),
     .pipe_event_valid      (pipe_event_valid),
     .pipe_event_kind       (pipe_event_kind),
     .pipe_event_set        (pipe_event_set),
@@ -976,6 +978,7 @@ module vologda_l1d #(
     .cmd_wdata             (cmd_wdata),
     .cmd_done              (cmd_done),
     .cmd_rdata             (cmd_rdata),
+    .pipe_repeat_error     (pipe_repeat_error),
     .pipe_event_valid      (pipe_event_valid),
     .pipe_event_kind       (pipe_event_kind),
     .pipe_event_set        (pipe_event_set),

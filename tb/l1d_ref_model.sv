@@ -19,8 +19,12 @@ package l1d_ref_model;
   localparam logic [31:0] CONFIG_VALUE = {16'h0000, 4'd4, 4'd4, 8'd16};
   localparam logic [31:0] INJECT_MASK  = 32'h0000_033F;
   localparam logic [31:0] MBIST_MASK   = 32'h0FFF_0003;
-  localparam logic [31:0] STATUS_MASK  = 32'h0001_00F7;
+  localparam logic [31:0] STATUS_MASK  = 32'h0001_00FF;
   localparam logic [31:0] LOG_MASK     = 32'hCF07_137F;
+
+  // release 1.2 bits
+  localparam logic [31:0] STATUS_REPEAT        = 32'h0000_0008;
+  localparam logic [31:0] CONTROL_CLEAR_REPEAT = 32'h0000_0008;
 
   // error kinds in the log
   localparam int KIND_TAG   = 1;
@@ -270,26 +274,84 @@ package l1d_ref_model;
 
     logic [31:0] scratch;
     logic [31:0] inject;
+    bit          repeat_seen;
+    bit          repeat_unsure;
+    longint      repeat_events;
+    longint      events_at_start;
+    bit          last_raced;
 
     function new();
       reset();
+      repeat_events = 0;
+      events_at_start = 0;
+      last_raced = 0;
     endfunction
 
+    // rst_n, never reg_rst_n alone
     function void reset();
       scratch = '0;
       inject = '0;
+      repeat_seen = 0;
+      repeat_unsure = 0;
     endfunction
 
     function void write(logic [5:0] address, logic [31:0] data);
       case (address)
         REG_SCRATCH: scratch = data;
         REG_INJECT: inject = data & INJECT_MASK;
+        REG_CONTROL: begin
+          if ((data & CONTROL_CLEAR_REPEAT) != 0) begin
+            repeat_seen = 0;
+            repeat_unsure = 0;
+          end
+        end
         default: ;
       endcase
     endfunction
 
+    // a load answered with core_rsp_error for a repeated parity error
+    function void repeat_error();
+      repeat_seen = 1;
+      repeat_events++;
+    endfunction
+
+    // an error response between reg_req rising and the acknowledge may come before or after
+    // the command, so a clear_repeat that met one, or that reg_rst_n cut, leaves the flag to
+    // the next STATUS read
+    function void transfer_start();
+      events_at_start = repeat_events;
+    endfunction
+
+    function void transfer_done(bit write, logic [5:0] address, logic [31:0] data, logic [31:0] rdata);
+      last_raced = repeat_events != events_at_start;
+      if (write) this.write(address, data);
+      if (write && address == REG_CONTROL && (data & CONTROL_CLEAR_REPEAT) != 0 && last_raced) repeat_unsure = 1;
+      if (!write && address == REG_STATUS && !last_raced) observe_status(rdata);
+    endfunction
+
+    function void transfer_cut(bit write, logic [5:0] address, logic [31:0] data);
+      if (write && address == REG_CONTROL && (data & CONTROL_CLEAR_REPEAT) != 0 && repeat_seen) repeat_unsure = 1;
+    endfunction
+
+    function void repeat_known(bit value);
+      repeat_seen = value;
+      repeat_unsure = 0;
+    endfunction
+
+    function void observe_status(logic [31:0] value);
+      if (repeat_unsure) repeat_known(value[3]);
+    endfunction
+
+    // status fields that the tests follow, with repeat_seen from this model
+    function void expected_status(logic [31:0] fields, logic [31:0] fields_mask, output logic [31:0] value,
+                                  output logic [31:0] mask);
+      value = (fields & ~STATUS_REPEAT) | (repeat_seen ? STATUS_REPEAT : 32'h0);
+      mask = fields_mask | STATUS_REPEAT;
+      if (repeat_unsure) mask = mask & ~STATUS_REPEAT;
+    endfunction
+
     // Registers whose contents follow events (status, counters, log, mbist) are checked by the
-    // tests themselves, so mask 0 is returned for them.
+    // tests themselves, so mask 0 is returned for them. repeat_seen is kept here instead.
     function void expected_read(logic [5:0] address, output logic [31:0] value, output logic [31:0] mask);
       value = '0;
       mask = '1;
@@ -299,7 +361,10 @@ package l1d_ref_model;
         REG_SCRATCH: value = scratch;
         REG_INJECT: value = inject;
         REG_CONTROL: value = '0;
-        REG_STATUS: mask = ~STATUS_MASK;
+        REG_STATUS: begin
+          value = repeat_seen ? STATUS_REPEAT : 32'h0;
+          mask = ~STATUS_MASK | (repeat_unsure ? 32'h0 : STATUS_REPEAT);
+        end
         REG_MBIST: mask = ~MBIST_MASK;
         REG_COUNT_TAG, REG_COUNT_DATA, REG_COUNT_REPEAT, REG_COUNT_READ, REG_COUNT_WRITE: mask = 32'hFFFF_0000;
         default: begin
