@@ -16,7 +16,6 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
-include eco/eco.mk
 include flow/grade133/grade.mk
 -include model/model.mk
 
@@ -32,9 +31,7 @@ help:
 	@echo "make bist       memory BIST run of the testbench on the routed netlist"
 	@echo "make pin-check  checks at the macro and clock-gate pins during the testbench's runs"
 	@echo "make handoff    hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check"
-	@echo "make signoff    R12, R13 and the 133 MHz grade to the filled GDS, the project's checks on them, their sign-off runs in turn and each verdict"
-	@echo "make eco1       release 1.2: the metal-only change of R12 (layout R13)"
-	@echo "make eco1-signoff the project's checks and the whole sign-off of R13"
+	@echo "make signoff    the 120 MHz part and the 133 MHz grade to the filled GDS, the project's checks on them, their sign-off runs in turn and each verdict"
 	@echo "make grade133   the 133 MHz grade's layout to the filled GDS, with its register skew stage"
 	@echo "make grade133-signoff the project's checks and the whole sign-off of the grade"
 	@echo "make grade133-release the grade's release run of the sign-off, on the same build"
@@ -63,20 +60,19 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(SIGNOFF_OUT))/vologda_l1d/parasitics/$(corner).spef)
 
-# The three layouts are built one after another, since the flow's stages
-# are not safe under make -j. Their project checks then run side by side,
-# and their sign-off runs take turns, because three runs at once overflow
-# the machine's memory. Each check and run goes on past a failure, and the
-# levels' verdicts are listed at the end.
-SIGNOFF_LEVELS := vologda_l1d_133 vologda_l1d vologda_l1d_eco1
+# The two layouts are built one after another, since the flow's stages are
+# not safe under make -j. Their project checks then run side by side, and
+# their sign-off runs take turns, because two runs beside the checks
+# overflow the machine's memory. Each check and run goes on past a failure,
+# and the levels' verdicts are listed at the end.
+SIGNOFF_LEVELS := vologda_l1d_133 vologda_l1d
 
 signoff:
 	$(MAKE) -j1 flow-final
-	$(MAKE) -j1 eco1
 	$(MAKE) -j1 grade133
 	status=0; \
-	$(MAKE) -k -j3 signoff-r12-checks eco1-checks grade133-checks || status=1; \
-	for run in grade133-signoff-run signoff-r12-run eco1-signoff-run; do \
+	$(MAKE) -k -j2 signoff-120-checks grade133-checks || status=1; \
+	for run in grade133-signoff-run signoff-120-run; do \
 	  $(MAKE) $$run || status=1; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -87,13 +83,10 @@ signoff:
 signoff-133: grade133
 	$(MAKE) grade133-signoff
 
-signoff-r13: flow-final
-	$(MAKE) eco1-signoff
+signoff-120: flow-final
+	$(MAKE) -j2 signoff-120-checks signoff-120-run
 
-signoff-r12: flow-final
-	$(MAKE) -j2 signoff-r12-checks signoff-r12-run
-
-signoff-r12-checks: flow-final flow-routed-picture handoff handoff-cases
+signoff-120-checks: flow-final flow-routed-picture handoff handoff-cases
 	python3 scripts/power_taps.py --def $(FINAL_DEF) --lines flow/supply_lines.txt --out signoff/power_sources.toml
 	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-cases
 	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
@@ -103,16 +96,21 @@ signoff-r12-checks: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) pin-check-netlist PIN_NETLIST=$(SYNTH_NETLIST)
 	$(MAKE) pin-check-netlist PIN_NETLIST=$(FINAL_NETLIST)
 
-# R12's sign-off, then the clock-tree and hold-cell checks on its parasitics
-signoff-r12-run: flow-final
+# the 120 MHz part's sign-off, then the clock-tree and hold-cell checks on
+# its parasitics
+signoff-120-run: flow-final
 	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/vologda_l1d
 	$(MAKE) clock-tree clock-tree-cases hold-cost hold-cost-cases $(SIGNOFF_PARASITICS)
 
+# the 120 MHz part's release run on the same build
+signoff-120-release: flow-final
+	$(SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/vologda_l1d_release
+
 # the landing checks
-test: function eco1-function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases \
+test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases \
   align-cases grade133-place grade133-equivalence grade133-early
 
 bist-placed: place
 	$(MAKE) bist BIST_NETLIST=$(FLOW_NETLIST)
 
-.PHONY: help function place early signoff signoff-r12 signoff-r12-checks signoff-r12-run signoff-r13 signoff-133 test bist-placed
+.PHONY: help function place early signoff signoff-120 signoff-120-checks signoff-120-run signoff-120-release signoff-133 test bist-placed

@@ -194,14 +194,14 @@ mutant-proof:
 # before the search was added.
 ALIGN_DIR := build/align
 
-align-cases: eco1-src
+align-cases:
 	mkdir -p $(ALIGN_DIR)
 	@failed=0; \
 	for case in tests/cases/bench/align_*.txt; do \
 	  log=$(ALIGN_DIR)/$$(basename $$case .txt).log; \
 	  want=$$(sed -n 's/^status: //p' $$case); \
 	  expect=$$(sed -n 's/^expect: //p' $$case); \
-	  $(call simulate,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(ECO_RTL) $(ECO_BENCH),$$(sed -n 's/^plusargs: //p' $$case)) > $$log 2>&1; \
+	  $(call simulate,l1d_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(TEST_RTL) $(BENCH_FILES),$$(sed -n 's/^plusargs: //p' $$case)) > $$log 2>&1; \
 	  status=$$([ $$? -eq 0 ] && echo pass || echo fail); \
 	  if [ "$$status" = "$$want" ] && [ -n "$$expect" ] && grep -qE "$$expect" $$log; then \
 	    echo "$$case: $$status as expected: $$(grep -m1 -E "$$expect" $$log)"; \

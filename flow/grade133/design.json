@@ -1,24 +1,24 @@
 {
   "top": "vologda_l1d",
   "files": [
-    "build/eco1/src/rtl/l1d_pkg.sv",
-    "build/eco1/src/rtl/l1d_sync.sv",
-    "build/eco1/src/rtl/l1d_reset_sync.sv",
-    "build/eco1/src/rtl/l1d_clock_gate.sv",
-    "build/eco1/src/rtl/l1d_sram_data.sv",
-    "build/eco1/src/rtl/l1d_sram_parity.sv",
-    "build/eco1/src/rtl/l1d_sram_tag.sv",
-    "build/eco1/src/rtl/l1d_valid_lru.sv",
-    "build/eco1/src/rtl/l1d_store_buffer.sv",
-    "build/eco1/src/rtl/l1d_fill_buffers.sv",
-    "build/eco1/src/rtl/l1d_load_pipe.sv",
-    "build/eco1/src/rtl/l1d_arbiter.sv",
-    "build/eco1/src/rtl/l1d_core_port.sv",
-    "build/eco1/src/rtl/l1d_axi_master.sv",
-    "build/eco1/src/rtl/l1d_recovery.sv",
-    "build/eco1/src/rtl/l1d_reg_cdc.sv",
-    "build/eco1/src/rtl/l1d_mbist.sv",
-    "build/eco1/src/rtl/vologda_l1d.sv"
+    "rtl/l1d_pkg.sv",
+    "rtl/l1d_sync.sv",
+    "rtl/l1d_reset_sync.sv",
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_sram_data.sv",
+    "rtl/l1d_sram_parity.sv",
+    "rtl/l1d_sram_tag.sv",
+    "rtl/l1d_valid_lru.sv",
+    "rtl/l1d_store_buffer.sv",
+    "rtl/l1d_fill_buffers.sv",
+    "rtl/l1d_load_pipe.sv",
+    "rtl/l1d_arbiter.sv",
+    "rtl/l1d_core_port.sv",
+    "rtl/l1d_axi_master.sv",
+    "rtl/l1d_recovery.sv",
+    "rtl/l1d_reg_cdc.sv",
+    "rtl/l1d_mbist.sv",
+    "rtl/vologda_l1d.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,9 +48,9 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "build/eco1/src/tb/l1d_ref_model.sv",
-      "build/eco1/src/tb/l1d_l2_model.sv",
-      "build/eco1/src/tb/l1d_tb.sv"
+      "tb/l1d_ref_model.sv",
+      "tb/l1d_l2_model.sv",
+      "tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco1/src/tb/l1d_ref_model.sv",
+  "model": "tb/l1d_ref_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",

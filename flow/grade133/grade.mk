@@ -1,5 +1,5 @@
-# Release 1.3: the 133 MHz grade of release 1.2, a new layout of the patched
-# RTL in release 1.1's outline
+# the 133 MHz grade, a layout of the same RTL at 7.5 ns in the 120 MHz
+# part's outline
 GRADE_DIR := flow/grade133
 GRADE_WORK := build/grade133
 GRADE_SDC_DIR := constraints/grade133
@@ -25,14 +25,14 @@ $(GRADE_FLOW_SDC): $(GRADE_SDC_DIR)/vologda_l1d.sdc constraints/vologda_l1d.sdc
 GRADE_CLOCK_WINDOW := slow 0.30 1.00 typ 0.00 1.00 fast 0.00 1.00
 
 # every make of the grade's layout runs with these
-GRADE_SYNTHESIS = SYNTH_DIR=$(GRADE_WORK)/synth SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(GRADE_SDC_DIR)/vologda_l1d.sdc
+GRADE_SYNTHESIS = SYNTH_DIR=$(GRADE_WORK)/synth SYNTH_SOURCES="$(TEST_RTL)" SYNTH_SDC=$(GRADE_SDC_DIR)/vologda_l1d.sdc
 GRADE_FLOW = $(GRADE_SYNTHESIS) FLOW_WORK=$(GRADE_FLOW_WORK) FLOW_CONFIG=$(abspath $(GRADE_DIR))/config.mk \
   FLOW_EXTRA_SOURCES=$(abspath $(GRADE_DIR))/config.mk \
   FLOW_TREE_SOURCES="$(foreach script,macro_branch pre_tree tree_repair,$(abspath $(GRADE_DIR))/$(script).tcl) $(abspath $(GRADE_DIR))/route.mk" \
   FLOW_SDC_FILE=$(abspath $(GRADE_FLOW_SDC)) MODE_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EQCHECK_DIR=$(GRADE_WORK)/eqcheck \
   EQCHECK_DESIGN=$(GRADE_DIR)/design.json CLOCK_MACRO_WINDOW="$(GRADE_CLOCK_WINDOW)"
-GRADE_TESTS = $(GRADE_FLOW) TEST_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+GRADE_TESTS = $(GRADE_FLOW) \
   SCAN_DIR=$(GRADE_WORK)/scan XCHECK_DIR=$(GRADE_WORK)/xcheck BIST_DIR=$(GRADE_WORK)/bist PIN_DIR=$(GRADE_WORK)/pins
 
 # the grade's final layout comes out of its skew stage
@@ -46,12 +46,12 @@ GRADE_HANDOFF = HANDOFF_DIR=$(GRADE_WORK)/handoff HANDOFF_WORK=$(GRADE_WORK)/han
 GRADE_SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(GRADE_SIGNOFF_OUT))/parasitics/$(corner).spef)
 
-grade133-synth: eco1-src
+grade133-synth:
 	$(MAKE) --no-print-directory synth $(GRADE_SYNTHESIS)
 
 # flow through placement with the floorplan checks, equivalence of the placed
 # netlist and the early sign-off, for every landing
-grade133-place: eco1-src $(GRADE_FLOW_SDC)
+grade133-place: $(GRADE_FLOW_SDC)
 	$(MAKE) --no-print-directory flow-ci $(GRADE_FLOW)
 
 grade133-equivalence: grade133-place
@@ -66,17 +66,17 @@ grade133-stages: grade133-place
 
 # layout to the filled GDS and the skew stage; the flow's stages are not
 # safe under make -j
-grade133: eco1-src $(GRADE_FLOW_SDC)
+grade133: $(GRADE_FLOW_SDC)
 	$(MAKE) --no-print-directory -j1 flow-final $(GRADE_FLOW)
 	$(MAKE) --no-print-directory -j1 $(SKEW_DEF) $(GRADE_FLOW)
 
 # one stage of the flow, such as grade133-flow-cts
-grade133-flow-%: eco1-src $(GRADE_FLOW_SDC)
+grade133-flow-%: $(GRADE_FLOW_SDC)
 	$(MAKE) --no-print-directory -j1 flow-$* $(GRADE_FLOW)
 
 # any other target of the flow's makefile on the grade's build, such as
 # grade133-do-clock-tree
-grade133-do-%: eco1-src $(GRADE_FLOW_SDC)
+grade133-do-%: $(GRADE_FLOW_SDC)
 	$(MAKE) --no-print-directory $* $(GRADE_FLOW)
 
 # the project's checks on the grade's layout, with the views and tests of
@@ -114,7 +114,7 @@ grade133-release: grade133
 	$(GRADE_SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/grade133_release
 
 # lock, design and bench of the grade at 7.5 ns, which CI leaves out for time
-grade133-function: eco1-src
+grade133-function:
 	$(GRADE_SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_OUT)/grade133_function
 
 .PHONY: grade133-synth grade133-place grade133-equivalence grade133-early grade133-stages grade133
