@@ -436,17 +436,21 @@ of each run clear it.
      - Fail map of ``u_tag0/u_macro`` to ``u_tag3/u_macro``.
    * - [0]
      - W
-     - 1 starts a new run while ``mbist_en`` is 1.
+     - 1 starts a new run while ``mbist_en`` is 1 and no run is in
+       progress.
    * - [27:16]
      - W
      - Fault injection map of the run started by the same write, in the
        order of the fail map.
 
 A rerun needs no reset. The write is acknowledged without waiting for the
-run, ``mbist_done`` falls as the run starts and rises at its end. A rerun
-with injection map M must end with ``mbist_fail`` at 1 and the fail map equal
-to M, which checks the compare path of each macro. ``rst_n`` during a run
-stops it, and the run starts again as the reset ends.
+run. ``mbist_done`` falls at the end of the run's first cycle and rises 5,129
+cycles after that cycle starts, so after a rerun write it is 0 for 5,128
+cycles. A rerun write that comes while a run is in progress is acknowledged
+and ignored, with its injection map, and the run in progress ends with its
+own result. A rerun with injection map M must end with ``mbist_fail`` at 1
+and the fail map equal to M, which checks the compare path of each macro.
+``rst_n`` during a run stops it, and the run starts again as the reset ends.
 
 Hand-off views
 --------------

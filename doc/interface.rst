@@ -530,7 +530,8 @@ until it is taken. Nothing taken is ever dropped, except by ``rst_n``.
 The testbench must not assume that ready is high in other cycles, with one
 exception. In a stream of back-to-back loads that all hit, with no store, no
 miss and no register command, ``core_req_ready`` stays 1 once every earlier
-miss has been answered, so the block answers one load hit per cycle.
+miss has been answered, every earlier store has been sent to L2 and a
+store-buffer entry is free, so the block answers one load hit per cycle.
 
 Loads
 ~~~~~
@@ -549,7 +550,8 @@ limit for a hit is 5 cycles.
 
 Responses come out of order and carry the request's ``core_req_id``. The core
 never reuses a load ID before its response, so at most 8 loads are
-outstanding. At most one response is given per cycle. Every load is answered,
+outstanding. It may present the ID again in the cycle in which that response
+is valid. At most one response is given per cycle. Every load is answered,
 provided that L2 answers every AXI request.
 
 A load is certain to hit when all of the following hold. A load that is not
@@ -558,7 +560,7 @@ cycles.
 
 * An earlier load of the same 32-byte line (the reference load) has
   responded without error since the last ``rst_n``.
-* Between the reference load's response and this load's response, there was
+* Between the reference load's handshake and this load's response, there was
   no ``rst_n``, no register transfer writing CONTROL with bit 0 set (counted
   from ``reg_req`` rising to ``reg_ack`` falling), and no B error response
   for a store to this line.
@@ -619,10 +621,11 @@ may return either the store's bytes or L2's.
 Ready signals
 ~~~~~~~~~~~~~
 
-``m_axi_rready`` and ``m_axi_bready`` are 1 in every cycle out of reset, because
-every fill buffer has room for its own four beats and every B response
-retires an entry. L2 may lower ``m_axi_arready``, ``m_axi_awready`` and
-``m_axi_wready`` for any number of cycles.
+``m_axi_rready`` and ``m_axi_bready`` rise on the third rising edge of ``clk``
+after ``rst_n`` rises and then stay 1, because every fill buffer has room for
+its own four beats and every B response retires an entry. L2 may lower
+``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` for any number of
+cycles.
 
 Reads and writes are not ordered against each other. L2 may serve a read of a
 line before or after a write to that line that was issued earlier, and the
@@ -642,7 +645,8 @@ master may raise ``reg_req`` again once it sees ``reg_ack`` low.
 
 Each command is carried out in the ``clk`` domain before it is acknowledged.
 A read or a write other than invalidate-all is acknowledged within 10
-``reg_clk`` cycles of ``reg_req`` rising. A write of CONTROL with bit 0 set is
+``reg_clk`` cycles of ``reg_req`` rising, unless an invalidate-all cut by
+``reg_rst_n`` is still finishing. A write of CONTROL with bit 0 set is
 acknowledged only after the invalidate has completed, which depends on L2's
 latency. A write that starts an MBIST run is acknowledged without waiting for
 the run. No read has side effects.
@@ -814,7 +818,9 @@ INJECT
 ^^^^^^
 
 An armed injection applies to the next fill write-back that starts after the
-write's ``clk`` cycle. Injection never applies to the array writes of a store.
+write's ``clk`` cycle. A failed fill writes nothing into the arrays, so an
+armed injection is left for the next fill that writes back. Injection never
+applies to the array writes of a store.
 
 .. list-table::
    :header-rows: 1
@@ -840,7 +846,8 @@ write's ``clk`` cycle. Injection never applies to the array writes of a store.
    * - [9:8]
      - tag_bit
      - Tag parity bit inverted: 0 for tag[7:0], 1 for tag[15:8], 2 for
-       tag[19:16]. Value 3 inverts nothing.
+       tag[19:16]. Value 3 inverts nothing, but such an arm is still used,
+       so with sticky 0 it clears at that write-back like any other.
 
 A write to INJECT in the cycle in which an armed injection is used keeps the
 written value.
@@ -884,7 +891,8 @@ MBIST
        macros ``u_tag0`` to ``u_tag3`` bits 8 to 11.
    * - [0]
      - W
-     - 1 starts a new MBIST run. Acted on only while ``mbist_en`` is 1.
+     - 1 starts a new MBIST run. Acted on only while ``mbist_en`` is 1 and
+       no run is in progress.
    * - [27:16]
      - W
      - Fault injection map for the run started by the same write, with the
@@ -892,11 +900,14 @@ MBIST
        is inverted during the first march element, so its first read fails.
 
 A run starts when ``mbist_en`` is 1 as the synchronized ``rst_n`` ends, and
-again on each rerun write. It sets done to 0 while it runs, and it finishes
-within 8192 ``clk`` cycles. It then sets done, sets fail if any macro failed,
-and sets the macro's bit in the fail map. With no injection and good macros,
-fail and the map are 0. A rerun with injection map M ends with fail set and
-the fail map equal to M.
+again on each rerun write. A rerun write that comes while a run is in
+progress is acknowledged and ignored, with its injection map, and the run in
+progress ends with its own result. The done bit falls at the end of a run's
+first cycle and rises 5,129 ``clk`` cycles after that cycle starts, so after a
+rerun write it is 0 for 5,128 cycles. The fail bit and the failing macro's
+bit in the fail map are set as the run finds the fault. With no injection and
+good macros, fail and the map are 0. A rerun with injection map M ends with
+fail set and the fail map equal to M.
 
 CONFIG
 ^^^^^^

@@ -616,9 +616,9 @@ cycles behind the read. Only used bits are compared: 64 data bits, parity bits
 fail map.
 
 A run starts when ``mbist_en`` is high as the synchronized ``rst_n`` ends, and
-again on a rerun write while ``mbist_en`` is high. While it runs the core port
-is blocked. The results are on ``mbist_done`` and ``mbist_fail`` and in the
-MBIST register.
+again on a rerun write while ``mbist_en`` is high and no run is in progress.
+While it runs the core port is blocked. The results are on ``mbist_done`` and
+``mbist_fail`` and in the MBIST register.
 
 Clocks, resets and modes
 ------------------------
