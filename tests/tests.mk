@@ -212,3 +212,56 @@ align-cases:
 	exit $$failed
 
 .PHONY: align-cases
+
+# register crossing under rst_n, with every subset of the flops that read the
+# acknowledge held back at a change inside their capture window
+REG_CDC_DIR := build/reg_cdc
+REG_CDC_BENCH := tests/reg_cdc/reg_cdc_reset_tb.sv
+REG_CDC_HOLDS := none reg_state cmd_req reg_ack reg_rdata \
+  reg_state,cmd_req reg_state,reg_ack reg_state,reg_rdata cmd_req,reg_ack cmd_req,reg_rdata reg_ack,reg_rdata \
+  reg_state,cmd_req,reg_ack reg_state,cmd_req,reg_rdata reg_state,reg_ack,reg_rdata cmd_req,reg_ack,reg_rdata \
+  reg_state,cmd_req,reg_ack,reg_rdata
+
+# $(call reg_cdc_runs,FILES,LOG_DIR) runs every subset and fails if one fails
+reg_cdc_runs = (mkdir -p $(2); failed=0; \
+  for hold in $(REG_CDC_HOLDS); do \
+    log=$(2)/$$(echo $$hold | tr , -).log; \
+    $(call simulate,reg_cdc_reset_tb,$(1) $(REG_CDC_BENCH),+hold=$$hold) > $$log 2>&1; \
+    status=$$?; \
+    summary=$$(grep -m1 -o '[0-9]* of [0-9]* trials failed.*' $$log); \
+    if [ $$status = 0 ] && grep -q '^reg cdc reset: pass$$' $$log; then \
+      echo "$$hold: pass, $$summary"; \
+    elif [ -n "$$summary" ]; then \
+      echo "$$hold: fail: $$summary"; \
+      grep -m1 -o 'first failure: .*' $$log | sed 's/^/  /'; \
+      failed=1; \
+    else \
+      echo "$$hold: fail: no verdict, see $$log"; failed=1; \
+    fi; \
+  done; exit $$failed)
+
+reg-cdc-reset:
+	@$(call reg_cdc_runs,$(TEST_RTL),$(REG_CDC_DIR)) && echo "REG CDC RESET PASS" || { echo "REG CDC RESET FAIL"; exit 1; }
+
+# every faulty l1d_reg_cdc must fail the check, each recipe applied to a copy
+reg-cdc-reset-cases:
+	mkdir -p $(REG_CDC_DIR)/cases
+	@blind=0; \
+	for recipe in tests/cases/reg_cdc/*.sed; do \
+	  name=$$(basename $$recipe .sed); \
+	  copy=$(REG_CDC_DIR)/cases/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp rtl/*.sv $$copy/; \
+	  sed -f $$recipe rtl/l1d_reg_cdc.sv > $$copy/l1d_reg_cdc.sv || exit 1; \
+	  if cmp -s $$copy/l1d_reg_cdc.sv rtl/l1d_reg_cdc.sv; then echo "$$name: the recipe changes nothing"; blind=1; continue; fi; \
+	  files=$$(echo $(TEST_RTL) | sed "s|rtl/|$$copy/|g"); \
+	  $(call reg_cdc_runs,$$files,$$copy) > $$copy/reg_cdc.out; \
+	  reason=$$(grep -m1 -o 'fail: .*' $$copy/reg_cdc.out | cut -c7-); \
+	  case "$$reason" in \
+	    "") echo "$$name: passed"; blind=1;; \
+	    "no verdict"*) echo "$$name: failed without a verdict of the bench: $$reason"; blind=1;; \
+	    *) echo "$$name: failed as expected: $$(grep -c ': fail: ' $$copy/reg_cdc.out) of $(words $(REG_CDC_HOLDS)) subsets, $$reason";; \
+	  esac; \
+	done; \
+	if [ $$blind = 0 ]; then echo "REG CDC RESET CASES PASS"; else echo "REG CDC RESET CASES FAIL"; exit 1; fi
+
+.PHONY: reg-cdc-reset reg-cdc-reset-cases
