@@ -18,6 +18,14 @@ module l1d_tb;
   localparam real REG_CLK_PERIOD_NS = 33.333;
   localparam real REG_CLK_PHASE_NS = 5.129;
 
+  // A round of four fills (four reads two cycles apart, 16 beats, 16 write-back slots and up to
+  // eight replays) takes well under 100 cycles while L2 answers in 1 to 3 cycles. A parked load
+  // served in turn waits for at most the seven loads ahead of it, two rounds, and the bound
+  // allows twice that.
+  localparam int  FILL_ROUND_CYCLES = 100;
+  localparam int  PARKED_LOAD_BOUND = 4 * FILL_ROUND_CYCLES;
+  localparam int  PARKED_STREAM_CYCLES = 3000;
+
   // clocks and resets
   logic clk;
   logic rst_n;
@@ -163,6 +171,7 @@ module l1d_tb;
   longint      last_write_cycle;
   int          writes_outstanding;
   longint      write_responses;
+  longint      write_response_cycle;
   logic [31:0] aw_pending [$];
   logic [63:0] w_data_pending [$];
   logic [7:0]  w_strb_pending [$];
@@ -212,6 +221,7 @@ module l1d_tb;
   bit          arid_failed [4];
   longint      line_failed_cycle [logic [26:0]];
   longint      load_response_cycle [8];
+  logic [63:0] load_response_data [8];
   realtime     clk_edge_ns;
   longint      clk_edge_cycle;
   realtime     reg_edge_ns;
@@ -353,6 +363,7 @@ module l1d_tb;
     last_write_cycle = 0;
     writes_outstanding = 0;
     write_responses = 0;
+    write_response_cycle = 0;
     monitor_armed = 0;
     reset_since_sample = 1;
     edges_since_release = 0;
@@ -404,6 +415,7 @@ module l1d_tb;
       load_must_miss[i] = 0;
       load_accept_cycle[i] = 0;
       load_response_cycle[i] = 0;
+      load_response_data[i] = '0;
       load_address[i] = '0;
     end
     for (int i = 0; i < 4; i++) begin
@@ -629,6 +641,7 @@ module l1d_tb;
       message = model.complete_write(m_axi_bresp, cycle);
       if (message != "") fail(message);
       write_responses++;
+      write_response_cycle = cycle;
       writes_outstanding--;
     end
   endfunction
@@ -681,6 +694,7 @@ module l1d_tb;
     if (load_must_miss[id] && hit)
       fail($sformatf("load id %0d of %h hit a line that must be invalid", id, load_address[id]));
     load_response_cycle[id] = cycle;
+    load_response_data[id] = core_rsp_rdata;
     mode = load_error_mode[id];
     if (mode == ERROR_NEVER && error_allowed) mode = ERROR_MAYBE;
     if (core_rsp_error === 1'b1) error_responses++;
@@ -1666,6 +1680,43 @@ module l1d_tb;
     wait_idle();
   endtask
 
+  // All eight load IDs stay busy with misses to distinct lines, and each freed ID is used again
+  // at once, so that four loads always wait without a fill buffer while new misses keep coming.
+  task automatic parked_load_stream();
+    longint stop_cycle;
+    longint reported [8];
+    int issued;
+    int longest;
+    wait_idle();
+    l2.read_latency = 1;
+    l2.read_jitter = 2;
+    for (int id = 0; id < 8; id++) reported[id] = -1;
+    stop_cycle = cycle + PARKED_STREAM_CYCLES;
+    issued = 0;
+    longest = 0;
+    while (cycle < stop_cycle || loads_pending()) begin
+      if (cycle < stop_cycle && request_queue.size() == 0) begin
+        push_load(line_address(issued % 128, 32'h6000 + issued / 128));
+        issued++;
+      end
+      @(posedge clk);
+      for (int id = 0; id < 8; id++) begin
+        int waiting;
+        if (!model.load_outstanding(id)) continue;
+        waiting = int'(cycle - load_accept_cycle[id]);
+        if (waiting > longest) longest = waiting;
+        if (waiting > PARKED_LOAD_BOUND && reported[id] != load_accept_cycle[id]) begin
+          reported[id] = load_accept_cycle[id];
+          fail($sformatf("parked load stream: load id %0d of %h taken in cycle %0d not answered within %0d cycles",
+                         id, load_address[id], load_accept_cycle[id], PARKED_LOAD_BOUND));
+        end
+      end
+    end
+    l2.read_latency = 6;
+    l2.read_jitter = 0;
+    $display("parked load stream: %0d loads, longest wait %0d cycles", issued, longest);
+  endtask
+
   // reg_rst_n alone while an invalidate-all waits for a slow fill
   task automatic register_reset_during_invalidate();
     logic [31:0] value;
@@ -1756,6 +1807,7 @@ module l1d_tb;
     write_error_on_hit(95);
     parked_miss_younger_store();
     for (int older = 0; older < 8; older++) parked_loads_around_store(older, (older + 7) % 8, 2 + 5 * older);
+    parked_load_stream();
     stuck_tag(97);
     register_reset_during_invalidate();
     write_error_during_fill(100);
@@ -2076,6 +2128,59 @@ module l1d_tb;
     $display("%s: %0d loads answered after %0d fills", what, loads, fills);
   endtask
 
+  // Two stores refused by L2 clear ways 0 and 1 while the fill of a third line into way 2 waits
+  // for its data. With a sticky data injection the fill's own load finds the error in way 2 on
+  // its replay, and the refetch must go back into way 2, so the repeated error updates that
+  // way's log entry.
+  task automatic refetch_same_way(int set);
+    logic [31:0] lines [2];
+    logic [31:0] line;
+    logic [31:0] value;
+    longint responses_before;
+    string what;
+    what = "refetch after a data parity error";
+    for (int way = 0; way < 2; way++) lines[way] = line_address(set, 32'h5E0 + way);
+    line = line_address(set, 32'h5E2);
+    wait_idle();
+    invalidate_all();
+    clear_errors();
+    for (int way = 0; way < 2; way++) load_now(lines[way]);
+
+    // each refusal is armed once the previous one was used
+    l2.hold_b = 1;
+    for (int way = 0; way < 2; way++) begin
+      l2.write_error_index = (lines[way] + 8) >> 3;
+      l2.write_error_armed = 1;
+      push_store(lines[way] + 8, 8'hFF, random_word());
+      while (l2.write_error_armed) @(posedge clk);
+      wait_cycles(2);
+    end
+
+    reg_write_now(REG_INJECT, inject_data(set % 8, 1));
+    l2.held_lines[line[31:5]] = 1;
+    push_load(line + 16, -1, ERROR_ALWAYS);
+    while (ar_count(line) == 0) @(posedge clk);
+    responses_before = write_responses;
+    l2.hold_b = 0;
+    while (write_responses < responses_before + 2) @(posedge clk);
+    l2.held_lines.delete(line[31:5]);
+    wait_loads();
+    reg_write_now(REG_INJECT, 32'h0);
+    count_write += 2;
+    count_data += 2;
+    count_repeat++;
+    expect_counters(what);
+
+    for (int way = 0; way < 2; way++)
+      reg_expect(REG_LOG + 6'(way), log_value(1, 0, 1, KIND_WRITE, 1, way, set), '1, {what, ": write error"});
+    reg_read_now(REG_LOG + 6'd2, value);
+    if (value !== log_value(1, 1, 2, KIND_DATA, 1, 2, set))
+      fail($sformatf("%s: LOG2 reads %h, expected %h for the error found again in way 2", what, value,
+                     log_value(1, 1, 2, KIND_DATA, 1, 2, set)));
+    reg_read_now(REG_LOG + 6'd3, value);
+    if (value !== 32'h0) fail($sformatf("%s: LOG3 reads %h, the refetch went to another way than way 2", what, value));
+  endtask
+
   task automatic test_parity();
     start_bench();
     data_error_once(10);
@@ -2099,6 +2204,7 @@ module l1d_tb;
       shared_stuck_tag($sformatf("stuck tag, store %0d cycles after the fill", delay), 110 + delay, '{0, 1}, -1, delay);
     shared_stuck_tag("stuck tag, loads joining each refetch", 122, '{7}, -1, -1, 6);
     shared_stuck_tag("stuck tag, two loads and joiners", 123, '{6, 7}, -1, -1, 6);
+    refetch_same_way(12);
     check_memory("parity");
   endtask
 
@@ -2166,6 +2272,61 @@ module l1d_tb;
     count_write++;
   endtask
 
+  // An older store to another line keeps the head of the buffer after its OKAY, because the
+  // fill of that line is held in L2, and a store behind it is refused. A load taken two cycles
+  // after the refusal must return L2's bytes, whether or not the line was resident.
+  task automatic refused_store_behind_held_head(int set, bit resident);
+    logic [31:0] line;
+    logic [31:0] other;
+    logic [63:0] kept;
+    logic [63:0] refused;
+    longint writes_before;
+    longint responses_before;
+    string what;
+    what = resident ? "refused store to a resident line" : "refused store to an absent line";
+    line = line_address(set, 32'hB40);
+    other = line_address(set + 1, 32'hB41);
+    preload_line(line);
+    kept = l2.read_word(line[31:3] + 29'd1);
+    if (resident) load_now(line + 8);
+
+    // older store sent, then its line's fill held
+    l2.hold_b = 1;
+    l2.held_lines[other[31:5]] = 1;
+    writes_before = writes_done;
+    push_store(other + 24, 8'hFF, random_word());
+    while (writes_done == writes_before) @(posedge clk);
+    push_load(other + 8, 0);
+    while (ar_count(other) == 0) @(posedge clk);
+
+    // refused store behind it
+    refused = ~kept;
+    l2.write_error_index = (line + 8) >> 3;
+    l2.write_error_armed = 1;
+    push_store(line + 8, 8'hFF, refused);
+    while (writes_done < writes_before + 2) @(posedge clk);
+    responses_before = write_responses;
+    l2.hold_b = 0;
+    while (write_responses < responses_before + 2) @(posedge clk);
+
+    // taken two or three cycles after the refusal, as the driver presents it at the next edge
+    push_load(line + 8, 1);
+    wait_queue();
+    while (model.load_outstanding(1)) @(posedge clk);
+    if (load_accept_cycle[1] >= write_response_cycle + 2 && load_response_data[1] === refused)
+      fail($sformatf("%s: load of %h taken %0d cycles after the refusal returned the refused bytes %h, L2 holds %h",
+                     what, line + 8, load_accept_cycle[1] - write_response_cycle, refused, kept));
+    push_load(line + 8, 1);
+    wait_queue();
+    while (model.load_outstanding(1)) @(posedge clk);
+    if (load_response_data[1] === refused)
+      fail($sformatf("%s: second load of %h returned the refused bytes %h, L2 holds %h", what, line + 8, refused,
+                     kept));
+    l2.held_lines.delete(other[31:5]);
+    wait_idle();
+    count_write++;
+  endtask
+
   // No register sets a counter, so COUNT_READ reaches its limit only through 65535 failed fills,
   // about 290,000 cycles.
   task automatic read_error_count_saturates();
@@ -2198,6 +2359,8 @@ module l1d_tb;
     write_error_pending_fill(51);
     write_error_during_fill(52);
     write_error_behind_older_store(63);
+    refused_store_behind_held_head(64, 1);
+    refused_store_behind_held_head(66, 0);
     expect_counters("axi errors");
     reg_write_now(REG_CONTROL, 32'h6);
     count_read = 0;
