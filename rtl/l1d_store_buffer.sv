@@ -200,9 +200,11 @@ module l1d_store_buffer
   end
 
   // lookup compare
+  // a refused entry stays valid only until the head reaches it, so it is
+  // left out of every compare, which then sees it as already free
   always_comb begin
     for (int i = 0; i < SB_DEPTH; i++) begin
-      set_match[i] = valid[i] && entry_address[i][11:5] == lookup_address[11:5];
+      set_match[i] = valid[i] && !refused[i] && entry_address[i][11:5] == lookup_address[11:5];
       line_match[i] = set_match[i] && entry_address[i][31:12] == lookup_address[31:12];
       address_match[i] = line_match[i] && entry_address[i][4:3] == lookup_address[4:3];
     end
