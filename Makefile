@@ -107,7 +107,7 @@ signoff-120-release: flow-final
 	$(SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/vologda_l1d_release
 
 # the landing checks
-test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases \
+test: function place equivalence early scan-shift xcheck bist-placed xcheck-layout pin-check pin-check-cases reg-cdc-reset reg-cdc-reset-cases \
   align-cases grade133-place grade133-equivalence grade133-early
 
 bist-placed: place

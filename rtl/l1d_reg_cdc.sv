@@ -13,7 +13,6 @@ module l1d_reg_cdc (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_n_sync,
-  input  logic        test_mode,
   output logic        cmd_valid,
   output logic        cmd_write,
   output logic [5:0]  cmd_addr,
@@ -45,8 +44,8 @@ module l1d_reg_cdc (
   logic [5:0]  hold_addr;
   logic [31:0] hold_wdata;
   logic        cmd_req;
+  logic        ack_unmasked;
   logic        ack_sync;
-  logic        ack_sync_rst_n;
   logic        clk_rst_n_on_reg;
 
   logic        req_sync;
@@ -70,23 +69,28 @@ module l1d_reg_cdc (
   end
 
   // acknowledge into reg_clk
-  // the clk reset clears this synchronizer asynchronously, so that reg_ack
-  // cannot rise for a command that the clk side will carry out again
-  l1d_reset_sync u_clk_reset_on_reg (
-    .clk       (reg_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (clk_rst_n_on_reg)
-  );
-
-  assign ack_sync_rst_n = reg_rst_n_sync & clk_rst_n_on_reg;
-
   l1d_sync u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (ack_sync_rst_n),
+    .rst_n (reg_rst_n_sync),
     .d     (ack),
-    .q     (ack_sync)
+    .q     (ack_unmasked)
   );
+
+  // clk reset into reg_clk
+  // rst_n is sampled as data, so that its assertion and its release reach
+  // the handshake only at reg_clk edges. for up to two reg_clk cycles after
+  // rst_n falls the handshake may still take an acknowledge raised before
+  // the reset. its read data holds, because a command carried out again
+  // after the reset rewrites it ten clk cycles after rst_n fell at the
+  // earliest.
+  l1d_sync u_clk_reset_on_reg (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n_sync),
+    .d     (rst_n),
+    .q     (clk_rst_n_on_reg)
+  );
+
+  assign ack_sync = ack_unmasked & clk_rst_n_on_reg;
 
   // register port handshake
   always_ff @(posedge reg_clk or negedge reg_rst_n_sync) begin

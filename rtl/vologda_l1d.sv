@@ -956,7 +956,6 @@ module vologda_l1d #(
     .clk            (clk),
     .rst_n          (rst_n),
     .rst_n_sync     (rst_n_sync),
-    .test_mode      (test_mode),
     .cmd_valid      (cmd_valid),
     .cmd_write      (cmd_write),
     .cmd_addr       (cmd_addr),

@@ -51,8 +51,14 @@ reason = "in scan shift test_mode takes both reset pins straight to every flop, 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage", "u_reg_cdc.u_clk_reset_on_reg.first_stage", "u_reg_cdc.u_clk_reset_on_reg.second_stage"]
-reason = "rst_n is released through two-flop synchronizers, in clk for the core and in reg_clk for the acknowledge synchronizer"
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "rst_n is released through a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_reg_cdc.u_clk_reset_on_reg.first_stage"]
+reason = "rst_n is taken into reg_clk as data through a two-flop synchronizer, whose output masks the acknowledge, so its assertion and its release both act at reg_clk edges"
 
 [[crossing]]
 scheme = "reset"
