@@ -1197,9 +1197,10 @@ Resets and transfers
        port drops its transactions too. Nothing is taken or given on these
        ports during the reset. After it, the cache is empty (see Resets).
    * - ``rst_n`` alone during a register transfer
-     - The transfer is not cut. ``reg_ack`` stays high if it already was, and
-       otherwise rises only after the reset, once the command has been
-       carried out afresh. A read returns the register's value from before
+     - The transfer is not cut. ``reg_ack`` stays high if it already was.
+       Otherwise it rises within two ``reg_clk`` cycles after ``rst_n``
+       falls, for a command carried out before the reset, or after the
+       reset, once the command has been carried out afresh. A read returns the register's value from before
        or from after the reset, never a mix of the two. A write is either
        carried out after the reset or was carried out before it and then
        cleared by it.

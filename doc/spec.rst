@@ -379,7 +379,9 @@ A B response other than OKAY is logged with the entry's set and hit way. It
 clears that way's valid bit if the entry still holds the way, because the
 array may hold bytes that L2 refused, strips that way from every other entry,
 and cancels a pending fill of the entry's line as described above. The entry
-is never merged into a fill, and it is freed without waiting.
+is never merged into a fill, and it is freed without waiting for one. Until
+the head reaches it, it takes no part in any lookup compare, so no load
+forwards its bytes and no hold, way strip or line match sees it.
 
 Invalidate-all
 --------------
@@ -470,15 +472,22 @@ The crossings, which the crossing check must find, are these:
      - data qualified by the acknowledge synchronizer
    * - ``rst_n``
      - ``u_reg_cdc.u_clk_reset_on_reg``
-     - reset synchronizer in ``reg_clk``
+     - two-flop synchronizer in ``reg_clk``, whose output masks the
+       synchronized acknowledge
 
 Three details make each reset of one side safe alone. ``reg_ack``, once
 raised, stays high until ``reg_req`` falls, whatever the ``clk`` side does. A
 new request passes to ``clk`` only when the synchronized acknowledge is low.
-The ``clk`` reset also clears, asynchronously, the ``reg_clk`` flops that
-synchronize the acknowledge, and the ``clk`` side's read data and command
-fields have no reset, so a transfer cut by a ``clk`` reset never returns a mix
-of two values.
+``rst_n`` reaches the ``reg_clk`` side only as data, through its own
+two-flop synchronizer, and masks the synchronized acknowledge there, so its
+assertion and its release both act at ``reg_clk`` edges. The acknowledge
+synchronizer itself is reset by ``reg_rst_n`` alone. For up to two
+``reg_clk`` cycles after ``rst_n`` falls the handshake can still take an
+acknowledge raised before the reset. The ``clk`` side's read data and command
+fields have no reset, and a command carried out again after the reset
+rewrites the read data ten ``clk`` cycles after ``rst_n`` falls at the
+earliest, so a transfer cut by a ``clk`` reset never returns a mix of two
+values.
 
 Recovery controller
 ~~~~~~~~~~~~~~~~~~~
