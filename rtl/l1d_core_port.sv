@@ -51,12 +51,20 @@ module l1d_core_port
   output logic [SB_DEPTH-1:0] entry_age,
   output logic                parked_match,
   output logic [SB_DEPTH-1:0] attach_age,
+  output logic                entry_refetch,
+  output logic [1:0]          entry_refetch_way,
+  output logic                line_refetch,
+  output logic [1:0]          line_refetch_way,
+  output logic                parked_any,
+  output logic [3:0]          parked_ways,
   input  logic                update_valid,
   input  logic [1:0]          update_state,
   input  logic [1:0]          update_fill,
   input  logic                update_parity_seen,
   input  logic                update_first,
   input  logic                update_attach,
+  input  logic                update_refetch,
+  input  logic [1:0]          update_refetch_way,
 
   // fill buffers
   input  logic [3:0]          fill_free,
@@ -83,11 +91,15 @@ module l1d_core_port
   logic [31:5]         line [LOADS];
   logic [4:3]          word [LOADS];
   logic [SB_DEPTH-1:0] age [LOADS];
+  logic [LOADS-1:0]    refetch;
+  logic [1:0]          refetch_target [LOADS];
 
   logic [LOADS-1:0]    line_match;
   logic [LOADS-1:0]    parked_other;
   logic [LOADS-1:0]    waiting_ready;
   logic [LOADS-1:0]    head_ready;
+  logic [LOADS-1:0]    head_after;
+  logic [2:0]          parked_turn;
   logic [LOADS-1:0]    candidates;
   logic [LOADS-1:0]    pick;
   logic [2:0]          pick_id;
@@ -166,6 +178,8 @@ module l1d_core_port
   assign entry_fill = fill[lookup_id];
   assign entry_parity_seen = parity_seen[lookup_id];
   assign entry_age = age[lookup_id];
+  assign entry_refetch = refetch[lookup_id];
+  assign entry_refetch_way = refetch_target[lookup_id];
 
   always_comb begin
     for (int e = 0; e < LOADS; e++) begin
@@ -185,6 +199,29 @@ module l1d_core_port
   end
 
   assign parked_match = |parked_other;
+
+  // ways kept by loads parked after a data parity error. every load parked
+  // on a line holds the same refetch way or none, so the set compare alone
+  // finds the ways of other lines, and a replay that allocates for its own
+  // line takes the way from its own entry.
+  always_comb begin
+    line_refetch = 1'b0;
+    line_refetch_way = '0;
+    parked_ways = '0;
+    parked_any = 1'b0;
+    for (int e = 0; e < LOADS; e++) begin
+      if (state[e] == MISS_NEED_FILL) begin
+        parked_any = 1'b1;
+      end
+      if (refetch[e] && line_match[e]) begin
+        line_refetch = 1'b1;
+        line_refetch_way = refetch_target[e];
+      end
+      if (refetch[e] && line[e][11:5] == lookup_address[11:5]) begin
+        parked_ways = parked_ways | way_onehot(refetch_target[e]);
+      end
+    end
+  end
 
   always_comb begin
     fill_waiters = '0;
@@ -208,7 +245,14 @@ module l1d_core_port
       head_ready[e] = state[e] == MISS_NEED_FILL && !in_flight[e] && !alloc_block
                       && |fill_free && !head_in_flight;
     end
-    candidates = |waiting_ready ? waiting_ready : head_ready;
+    head_after = head_ready & ~((LOADS'(1) << parked_turn) - LOADS'(1));
+    if (|waiting_ready) begin
+      candidates = waiting_ready;
+    end else if (|head_after) begin
+      candidates = head_after;
+    end else begin
+      candidates = head_ready;
+    end
     pick = candidates & ~(candidates - LOADS'(1));
     pick_id = '0;
     for (int e = 0; e < LOADS; e++) begin
@@ -218,16 +262,21 @@ module l1d_core_port
     end
   end
 
-  assign replay_wanted = |candidates;
+  assign replay_wanted = |waiting_ready | |head_ready;
 
+  // parked loads take turns by load id, from the one after the last replayed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_load <= 1'b0;
       replay_id <= '0;
+      parked_turn <= '0;
     end else begin
       replay_load <= replay_grant;
       if (replay_grant) begin
         replay_id <= pick_id;
+      end
+      if (replay_grant && !(|waiting_ready)) begin
+        parked_turn <= pick_id + 3'd1;
       end
     end
   end
@@ -237,12 +286,14 @@ module l1d_core_port
     if (!rst_n) begin
       in_flight <= '0;
       parity_seen <= '0;
+      refetch <= '0;
       for (int e = 0; e < LOADS; e++) begin
         state[e] <= MISS_FREE;
         fill[e] <= '0;
         line[e] <= '0;
         word[e] <= '0;
         age[e] <= '0;
+        refetch_target[e] <= '0;
       end
     end else begin
       for (int e = 0; e < LOADS; e++) begin
@@ -256,6 +307,7 @@ module l1d_core_port
         if (update_attach && parked_other[e]) begin
           state[e] <= MISS_WAIT_FILL;
           fill[e] <= update_fill;
+          refetch[e] <= 1'b0;
         end
 
         if (update_valid && lookup_id == 3'(e)) begin
@@ -263,6 +315,8 @@ module l1d_core_port
           in_flight[e] <= 1'b0;
           parity_seen[e] <= update_parity_seen;
           fill[e] <= update_fill;
+          refetch[e] <= update_refetch;
+          refetch_target[e] <= update_refetch_way;
           if (update_first) begin
             line[e] <= lookup_address[31:5];
             word[e] <= lookup_address[4:3];

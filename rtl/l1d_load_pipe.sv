@@ -60,6 +60,12 @@ module l1d_load_pipe
   input  logic [SB_DEPTH-1:0] entry_age,
   input  logic                parked_match,
   input  logic [SB_DEPTH-1:0] attach_age,
+  input  logic                entry_refetch,
+  input  logic [1:0]          entry_refetch_way,
+  input  logic                line_refetch,
+  input  logic [1:0]          line_refetch_way,
+  input  logic                parked_any,
+  input  logic [3:0]          parked_ways,
   input  logic                alloc_block,
   output logic                update_valid,
   output logic [1:0]          update_state,
@@ -67,6 +73,8 @@ module l1d_load_pipe
   output logic                update_parity_seen,
   output logic                update_first,
   output logic                update_attach,
+  output logic                update_refetch,
+  output logic [1:0]          update_refetch_way,
 
   // fill buffers
   input  logic [3:0]          pending_match,
@@ -153,6 +161,7 @@ module l1d_load_pipe
   logic [SB_DEPTH-1:0] load_age;
   logic [1:0]          free_fill;
   logic [3:0]          cleared;
+  logic [3:0]          blocked_ways;
   logic [3:0]          open_ways;
   logic [3:0]          lru_way;
   logic [3:0]          victim;
@@ -279,14 +288,19 @@ module l1d_load_pipe
   assign any_replay = |replay_match;
   assign replay_fill = way_encode(replay_match);
   assign free_fill = way_encode(lowest_onehot4(fill_free));
-  assign alloc_possible = ~alloc_block & |fill_free & ~any_replay;
+  // while a load waits parked without a buffer only a replay allocates, so
+  // that new misses cannot take every freed buffer ahead of it. a miss whose
+  // set has every way kept or reserved parks.
+  assign alloc_possible = ~alloc_block & |fill_free & ~any_replay & ~&blocked_ways & (l3_replay | ~parked_any);
   assign attach = need_line & any_pending;
   assign allocate = need_line & ~any_pending & alloc_possible;
   assign park = need_line & ~any_pending & ~alloc_possible;
 
-  // victim choice
+  // victim choice. a refetch after a data parity error takes the way that
+  // failed, and other lines of the set keep off that way.
+  assign blocked_ways = l3_replay && entry_refetch ? ~way_onehot(entry_refetch_way) : reserved_ways | parked_ways;
   assign cleared = tag_error | (data_event ? tag_hit : 4'b0000);
-  assign open_ways = (~way_valid | cleared) & ~reserved_ways;
+  assign open_ways = (~way_valid | cleared) & ~blocked_ways;
   assign lru_way = way_onehot(lru_victim(way_lru));
 
   always_comb begin
@@ -294,10 +308,10 @@ module l1d_load_pipe
       victim = tag_hit;
     end else if (|open_ways) begin
       victim = lowest_onehot4(open_ways);
-    end else if (|(lru_way & ~reserved_ways)) begin
+    end else if (|(lru_way & ~blocked_ways)) begin
       victim = lru_way;
     end else begin
-      victim = lowest_onehot4(~reserved_ways);
+      victim = lowest_onehot4(~blocked_ways);
     end
   end
 
@@ -313,6 +327,8 @@ module l1d_load_pipe
   assign update_first = ~l3_replay;
   assign update_attach = allocate;
   assign update_fill = attach ? pending_fill : free_fill;
+  assign update_refetch = park & (data_event | line_refetch);
+  assign update_refetch_way = data_event ? hit_way : line_refetch_way;
 
   always_comb begin
     if (respond) begin

@@ -134,6 +134,12 @@ module vologda_l1d #(
   logic [SB_DEPTH-1:0] entry_age;
   logic                parked_match;
   logic [SB_DEPTH-1:0] attach_age;
+  logic                entry_refetch;
+  logic [1:0]          entry_refetch_way;
+  logic                line_refetch;
+  logic [1:0]          line_refetch_way;
+  logic                parked_any;
+  logic [3:0]          parked_ways;
   logic                alloc_block;
   logic                update_valid;
   logic [1:0]          update_state;
@@ -141,6 +147,8 @@ module vologda_l1d #(
   logic                update_parity_seen;
   logic                update_first;
   logic                update_attach;
+  logic                update_refetch;
+  logic [1:0]          update_refetch_way;
 
   // store buffer
   logic [SLOT_W-1:0]   reserve_slot;
@@ -355,12 +363,20 @@ module vologda_l1d #(
     .entry_age          (entry_age),
     .parked_match       (parked_match),
     .attach_age         (attach_age),
+    .entry_refetch      (entry_refetch),
+    .entry_refetch_way  (entry_refetch_way),
+    .line_refetch       (line_refetch),
+    .line_refetch_way   (line_refetch_way),
+    .parked_any         (parked_any),
+    .parked_ways        (parked_ways),
     .update_valid       (update_valid),
     .update_state       (update_state),
     .update_fill        (update_fill),
     .update_parity_seen (update_parity_seen),
     .update_first       (update_first),
     .update_attach      (update_attach),
+    .update_refetch     (update_refetch),
+    .update_refetch_way (update_refetch_way),
     .fill_free          (fill_free),
     .fill_replay        (fill_replay),
     .fill_waiters       (fill_waiters),
@@ -699,6 +715,12 @@ module vologda_l1d #(
     .entry_age             (entry_age),
     .parked_match          (parked_match),
     .attach_age            (attach_age),
+    .entry_refetch         (entry_refetch),
+    .entry_refetch_way     (entry_refetch_way),
+    .line_refetch          (line_refetch),
+    .line_refetch_way      (line_refetch_way),
+    .parked_any            (parked_any),
+    .parked_ways           (parked_ways),
     .alloc_block           (alloc_block),
     .update_valid          (update_valid),
     .update_state          (update_state),
@@ -706,6 +728,8 @@ module vologda_l1d #(
     .update_parity_seen    (update_parity_seen),
     .update_first          (update_first),
     .update_attach         (update_attach),
+    .update_refetch        (update_refetch),
+    .update_refetch_way    (update_refetch_way),
     .pending_match         (pending_match),
     .replay_match          (replay_match),
     .reserved_ways         (reserved_ways),
