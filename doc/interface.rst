@@ -552,7 +552,12 @@ Responses come out of order and carry the request's ``core_req_id``. The core
 never reuses a load ID before its response, so at most 8 loads are
 outstanding. It may present the ID again in the cycle in which that response
 is valid. At most one response is given per cycle. Every load is answered,
-provided that L2 answers every AXI request.
+provided that L2 answers every AXI request. If L2 keeps ``m_axi_arready`` at
+1 and gives the last beat of every read at most N cycles after its address
+handshake, a load is answered within 3N + 265 cycles of its handshake. The
+bound holds while no parity error, read error, refused write or
+invalidate-all makes a replay park again, and each of those lengthens the
+wait by a bounded time.
 
 A load is certain to hit when all of the following hold. A load that is not
 certain to hit may hit or miss, and if it hits it too responds after exactly 4

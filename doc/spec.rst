@@ -114,12 +114,16 @@ The victim of a new fill is chosen in this order:
 * after a data parity error in the hit way, that way, so the line is fetched
   again into the same place
 * the lowest-numbered way that is invalid, or that this lookup found with a
-  tag parity error, and that no pending fill has reserved
-* the way that the tree points to, unless a pending fill has reserved it
-* the lowest-numbered way that no pending fill has reserved.
+  tag parity error, and that is not reserved
+* the way that the tree points to, unless it is reserved
+* the lowest-numbered way that is not reserved.
 
-Some way is always free of reservations when a fill buffer is free, because
-there are four buffers and four ways.
+A way is reserved by a pending fill, and by a load of another line of the set
+that waits in the miss table to refetch into that way. A load that finds a
+data parity error in the hit way and cannot allocate at once parks without a
+buffer and keeps that way as its refetch way, and every load that then parks
+on its line takes the same way. Their replay that allocates takes that way
+alone. A miss whose set has every way reserved parks without a buffer.
 
 Units
 -----
@@ -240,8 +244,8 @@ Miss table
 
 A load that cannot complete in L3 parks in the miss table entry of its load
 ID. The entry holds the load's address, the fill buffer that it waits on (or
-none while it waits for a free one), the ``parity_seen`` flag and its age
-mask. The age mask is taken in the load's first L3 and has one bit for each
+none while it waits for a free one), the ``parity_seen`` flag, the refetch
+way after a data parity error and its age mask. The age mask is taken in the load's first L3 and has one bit for each
 store-buffer entry then valid, which are exactly the older stores. A bit
 clears when its entry is freed, so a long fill cannot make a younger store
 look older. A replayed load forwards only from the entries in its own age
@@ -298,14 +302,17 @@ clears its valid bit and issues one read of four beats with the buffer's
 index as ARID. The load parks on that buffer. A line has at most one fill
 buffer. A later load of a line whose fill is pending is a secondary miss and
 parks on the same buffer. A miss that finds no free buffer, or that arrives
-while an invalidate-all is waiting, or whose line's fill has already written
-back and is still replaying its loads, parks without a buffer and keeps its
-line address. Younger requests carry on past all of them.
+while an invalidate-all is waiting or while another load waits without a
+buffer, or whose line's fill has already written back and is still replaying
+its loads, parks without a buffer and keeps its line address. Younger
+requests carry on past all of them.
 
 When a buffer is free and no invalidate-all is waiting, the loads parked
-without a buffer replay one at a time, and a replay that still misses
-allocates the fill of its line in L3. Any of them may allocate, and every load
-parked on that line joins the fill, including one whose replay is in the
+without a buffer replay one at a time, in turn by load ID from the one after
+the last replayed, and a replay that still misses allocates the fill of its
+line in L3. While any load waits without a buffer, only such a replay
+allocates, so new misses cannot take the freed buffers ahead of it. Every
+load parked on that line joins the fill, including one whose replay is in the
 pipeline at that moment. The fill's age mask is the AND of the age
 masks of all its loads, including secondary misses that join later, which is
 the mask of the oldest of them, so the write-back merges exactly the stores

@@ -18,12 +18,10 @@ module l1d_tb;
   localparam real REG_CLK_PERIOD_NS = 33.333;
   localparam real REG_CLK_PHASE_NS = 5.129;
 
-  // A round of four fills (four reads two cycles apart, 16 beats, 16 write-back slots and up to
-  // eight replays) takes well under 100 cycles while L2 answers in 1 to 3 cycles. A parked load
-  // served in turn waits for at most the seven loads ahead of it, two rounds, and the bound
-  // allows twice that.
-  localparam int  FILL_ROUND_CYCLES = 100;
-  localparam int  PARKED_LOAD_BOUND = 4 * FILL_ROUND_CYCLES;
+  // a load is answered within 3N + 265 cycles, N being the longest read from address handshake
+  // to last beat
+  localparam int  PARKED_LOAD_READS = 3;
+  localparam int  PARKED_LOAD_CYCLES = 265;
   localparam int  PARKED_STREAM_CYCLES = 3000;
 
   // clocks and resets
@@ -163,6 +161,8 @@ module l1d_tb;
   longint      line_busy_until [logic [26:0]];
   int          line_ar_count [logic [26:0]];
   logic [26:0] arid_line [4];
+  longint      arid_handshake_cycle [4];
+  int          longest_read;
   bit          arid_busy [4];
   longint      reads_done;
   int          line_fills_done [logic [26:0]];
@@ -591,6 +591,7 @@ module l1d_tb;
       arid_busy[m_axi_arid] = 1;
       arid_failed[m_axi_arid] = 0;
       arid_line[m_axi_arid] = m_axi_araddr[31:5];
+      arid_handshake_cycle[m_axi_arid] = cycle;
       if (line_ar_count.exists(m_axi_araddr[31:5])) line_ar_count[m_axi_araddr[31:5]]++;
       else line_ar_count[m_axi_araddr[31:5]] = 1;
     end
@@ -603,6 +604,7 @@ module l1d_tb;
         if (arid_failed[m_axi_rid]) line_failed_cycle[arid_line[m_axi_rid]] = cycle;
         arid_failed[m_axi_rid] = 0;
         arid_busy[m_axi_rid] = 0;
+        if (cycle - arid_handshake_cycle[m_axi_rid] > longest_read) longest_read = int'(cycle - arid_handshake_cycle[m_axi_rid]);
         line_busy_until[arid_line[m_axi_rid]] = cycle + FILL_MARGIN;
         reads_done++;
         line_fills_done[arid_line[m_axi_rid]] = fills_done({arid_line[m_axi_rid], 5'b0}) + 1;
@@ -1684,16 +1686,22 @@ module l1d_tb;
   // at once, so that four loads always wait without a fill buffer while new misses keep coming.
   task automatic parked_load_stream();
     longint stop_cycle;
-    longint reported [8];
     int issued;
     int longest;
+    int longest_id;
+    int bound;
+    logic [31:0] longest_address;
+    longint longest_accept;
     wait_idle();
     l2.read_latency = 1;
     l2.read_jitter = 2;
-    for (int id = 0; id < 8; id++) reported[id] = -1;
     stop_cycle = cycle + PARKED_STREAM_CYCLES;
     issued = 0;
     longest = 0;
+    longest_id = 0;
+    longest_address = '0;
+    longest_accept = 0;
+    longest_read = 0;
     while (cycle < stop_cycle || loads_pending()) begin
       if (cycle < stop_cycle && request_queue.size() == 0) begin
         push_load(line_address(issued % 128, 32'h6000 + issued / 128));
@@ -1704,17 +1712,22 @@ module l1d_tb;
         int waiting;
         if (!model.load_outstanding(id)) continue;
         waiting = int'(cycle - load_accept_cycle[id]);
-        if (waiting > longest) longest = waiting;
-        if (waiting > PARKED_LOAD_BOUND && reported[id] != load_accept_cycle[id]) begin
-          reported[id] = load_accept_cycle[id];
-          fail($sformatf("parked load stream: load id %0d of %h taken in cycle %0d not answered within %0d cycles",
-                         id, load_address[id], load_accept_cycle[id], PARKED_LOAD_BOUND));
+        if (waiting > longest) begin
+          longest = waiting;
+          longest_id = id;
+          longest_address = load_address[id];
+          longest_accept = load_accept_cycle[id];
         end
       end
     end
     l2.read_latency = 6;
     l2.read_jitter = 0;
-    $display("parked load stream: %0d loads, longest wait %0d cycles", issued, longest);
+    bound = PARKED_LOAD_READS * longest_read + PARKED_LOAD_CYCLES;
+    $display("parked load stream: %0d loads, longest wait %0d cycles, longest read %0d cycles, bound %0d cycles",
+             issued, longest, longest_read, bound);
+    if (longest > bound)
+      fail($sformatf("parked load stream: load id %0d of %h taken in cycle %0d waited %0d cycles, more than %0d",
+                     longest_id, longest_address, longest_accept, longest, bound));
   endtask
 
   // reg_rst_n alone while an invalidate-all waits for a slow fill
