@@ -30,6 +30,9 @@ export CORNERS = slow fast
 
 # outline
 export START_UTILIZATION = 53
+# Every layout keeps release 1.1's die and core, which the chip has reserved,
+# so a new netlist changes the starting utilization and not the outline.
+export CORE_SIZE = 2224.32 1391.04
 export CORE_WIDTH_TO_HEIGHT = 1.6
 # The margins hold the ring and put the core on the site, row and track grid.
 export CORE_MARGIN_X = 20.16
