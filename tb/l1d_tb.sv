@@ -1730,6 +1730,68 @@ module l1d_tb;
                      longest_id, longest_address, longest_accept, longest, bound));
   endtask
 
+  // Loads 0 to 3 hold the four fill buffers while L2 holds their data. Load 6 parks and is
+  // served by the buffer that load 0 frees, then loads 4, 5 and 7 park. Load 1's replay from
+  // its fill must not move the turn, so the buffer that it frees goes to load 7, the one after
+  // load 6, and the turn then wraps to loads 4 and 5.
+  task automatic parked_turn_order();
+    logic [31:0] line [8];
+    int order [$];
+    int waited;
+    wait_idle();
+    for (int id = 0; id < 8; id++) begin
+      line[id] = line_address(40 + id, 32'h780 + id);
+      if (id < 4 || id == 6) l2.held_lines[line[id][31:5]] = 1;
+    end
+
+    // four fills held
+    for (int id = 0; id < 4; id++) push_load(line[id] + 8, id);
+    waited = 0;
+    while (l2.bursts.size() < 4 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    push_load(line[6] + 8, 6);
+    wait_queue();
+    wait_cycles(10);
+
+    // load 6 takes the first buffer freed
+    l2.held_lines.delete(line[0][31:5]);
+    waited = 0;
+    while (ar_count(line[6]) == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ar_count(line[6]) == 0) fail("parked turn order: load id 6 got no fill");
+
+    // lower ids park after it
+    push_load(line[4] + 8, 4);
+    push_load(line[5] + 8, 5);
+    push_load(line[7] + 8, 7);
+    wait_queue();
+    wait_cycles(10);
+    l2.held_lines.delete(line[1][31:5]);
+    waited = 0;
+    while (ar_count(line[5]) == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    l2.held_lines.delete();
+    wait_idle();
+
+    order = '{6, 7, 4, 5};
+    foreach (order[k]) begin
+      if (ar_count(line[order[k]]) != 1) begin
+        fail($sformatf("parked turn order: line %h of load id %0d read %0d times", line[order[k]], order[k],
+                       ar_count(line[order[k]])));
+      end else if (k > 0 && line_ar_cycle[line[order[k]][31:5]] <= line_ar_cycle[line[order[k-1]][31:5]]) begin
+        fail($sformatf("parked turn order: load id %0d read its line in cycle %0d, not after load id %0d in cycle %0d",
+                       order[k], line_ar_cycle[line[order[k]][31:5]], order[k-1],
+                       line_ar_cycle[line[order[k-1]][31:5]]));
+      end
+    end
+  endtask
+
   // reg_rst_n alone while an invalidate-all waits for a slow fill
   task automatic register_reset_during_invalidate();
     logic [31:0] value;
@@ -1821,6 +1883,7 @@ module l1d_tb;
     parked_miss_younger_store();
     for (int older = 0; older < 8; older++) parked_loads_around_store(older, (older + 7) % 8, 2 + 5 * older);
     parked_load_stream();
+    parked_turn_order();
     stuck_tag(97);
     register_reset_during_invalidate();
     write_error_during_fill(100);
@@ -2288,7 +2351,7 @@ module l1d_tb;
   // An older store to another line keeps the head of the buffer after its OKAY, because the
   // fill of that line is held in L2, and a store behind it is refused. A load taken two cycles
   // after the refusal must return L2's bytes, whether or not the line was resident.
-  task automatic refused_store_behind_held_head(int set, bit resident);
+  task automatic refused_store_behind_held_head(int set, bit resident, int tag = 32'hB40);
     logic [31:0] line;
     logic [31:0] other;
     logic [63:0] kept;
@@ -2297,8 +2360,8 @@ module l1d_tb;
     longint responses_before;
     string what;
     what = resident ? "refused store to a resident line" : "refused store to an absent line";
-    line = line_address(set, 32'hB40);
-    other = line_address(set + 1, 32'hB41);
+    line = line_address(set, tag);
+    other = line_address(set + 1, tag + 1);
     preload_line(line);
     kept = l2.read_word(line[31:3] + 29'd1);
     if (resident) load_now(line + 8);
@@ -2374,6 +2437,14 @@ module l1d_tb;
     write_error_behind_older_store(63);
     refused_store_behind_held_head(64, 1);
     refused_store_behind_held_head(66, 0);
+
+    // Each round takes one store more than the buffer holds, so the refused entry moves on by
+    // one entry a round and takes every entry once.
+    for (int round = 0; round < STORE_ENTRIES; round++) begin
+      for (int k = 0; k < STORE_ENTRIES - 1; k++) push_store(line_address(70, 32'hB3F), 8'hFF, random_word());
+      wait_idle();
+      refused_store_behind_held_head(68 + 2 * (round % 8), round % 2, 32'hB50 + 2 * round);
+    end
     expect_counters("axi errors");
     reg_write_now(REG_CONTROL, 32'h6);
     count_read = 0;
