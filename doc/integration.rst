@@ -163,10 +163,11 @@ insertion delay, which the timing model gives at each corner.
 
 Inside the block, ``clk`` runs from the pin through a trunk of
 sg13g2_buf_16 cells to one tap for each half of the north band, the spine
-and each macro column. On the final layout (run R12) its physical insertion
-delay at the register and macro clock pins is 1.59 to 1.79 ns at the slow
-corner, 1.03 to 1.15 ns at the typical and 0.71 to 0.80 ns at the fast one.
-``reg_clk`` reaches its registers in 0.44, 0.28 and 0.19 ns. The block's
+and each macro column. On the 120 MHz part's final layout (run R23) its
+physical insertion delay at the register and macro clock pins is 1.491 to
+1.683 ns at the slow corner, 0.965 to 1.074 ns at the typical and 0.661 to
+0.738 ns at the fast one. ``reg_clk`` reaches its registers in 0.47, 0.29
+and 0.20 ns. The block's
 constraints hold data-path transitions to 0.6 ns and clock-path transitions
 to 0.2 ns in every mode, and the chip's driver at each input must stay
 within the same limits at the pin.
@@ -248,9 +249,9 @@ the supply at the power of the back-to-back hit workload, which is the
 required 2% at 1.25 times that power. The block takes that whole budget below
 its taps. The drop of the chip's grid and lines above the taps is not part
 of it and adds to it, so the chip must budget its share above the taps
-within its own total. The routed layout of run R11 drops 0.89% on VDD and
-0.81% on VSS below the taps at the workload's power, so a chip that holds
-the sum to the same 1.6% keeps 0.71% for its grid and lines above the taps.
+within its own total. The 120 MHz part's final layout (run R23) drops 0.84% on VDD
+and 0.82% on VSS below the taps at the workload's power, so a chip that holds
+the sum to the same 1.6% keeps 0.76% for its grid and lines above the taps.
 
 Test
 ----
@@ -289,8 +290,8 @@ Scan chains
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
 ``clk`` flops and chain 7 the ``reg_clk`` flops. The chains are stitched by
-location in the layout, and the table gives them as the final layout's
-stitching report lists them. A new layout restitches them and writes its own
+location in the layout, and the table gives them as the stitching report of
+the 120 MHz part's final layout (release 1.5, run R23) lists them. A new layout restitches them and writes its own
 report (``scan_chains.txt`` in the layout flow's reports).
 
 .. list-table::
@@ -308,66 +309,58 @@ report (``scan_chains.txt`` in the layout flow's reports).
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 918
+     - 922
      - ``u_load_pipe.data_capture[64]``
-     - ``u_valid_lru.valid[63][1]``
+     - ``u_valid_lru.valid[101][1]``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 919
-     - ``u_valid_lru.valid[45][2]``
-     - ``u_valid_lru.valid[43][0]``
+     - 923
+     - ``u_valid_lru.valid[4][0]``
+     - ``u_mbist.expect_pending[2]``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 918
-     - ``u_mbist.mismatch[2]``
-     - ``u_recovery.mbist_inject_map[10]``
+     - 922
+     - ``u_mbist.mismatch[11]``
+     - ``u_recovery.mbist_inject_map[3]``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 919
-     - ``u_reg_cdc.rdata_hold[23]``
-     - ``u_reg_cdc.cmd_state[0]``
+     - 923
+     - ``u_reg_cdc.rdata_hold[20]``
+     - ``u_recovery.cmd_rdata[29]``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 918
+     - 922
      - ``u_reg_cdc.rdata_hold[5]``
-     - ``u_recovery.cmd_rdata[7]``
+     - ``u_reg_cdc.aborted``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 919
-     - ``u_reg_cdc.cmd_wdata[14]``
-     - ``u_recovery.count_write[12]``
+     - 923
+     - ``u_reg_cdc.cmd_wdata[29]``
+     - ``u_recovery.scratch[11]``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 919
-     - ``u_core_port.request_address[27]``
-     - ``u_core_port.request_address[18]``
+     - 923
+     - ``u_reg_cdc.cmd_wdata[1]``
+     - ``u_core_port.line[2][20]``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``reg_clk``
      - 121
-     - ``u_reg_cdc.reg_rdata[28]``
-     - ``u_reg_reset_sync.second_stage``
-
-Release 1.2 (layout R13) changes chain 4 alone. The flop of STATUS[3]
-repeat_seen is the spare cell ``spare_8_4_1``, a flop without scan whose
-input comes through the spare multiplexer ``spare_8_4_2`` on ``scan_en``. It
-lies on chain 4 between ``u_fill_buffers.line[2][9]`` and
-``u_fill_buffers.line[2][10]``, so that chain holds 919 flops in release 1.2.
-Every other chain, and the first and last flop of chain 4, are those of the
-table.
+     - ``u_reg_cdc.reg_rdata[25]``
+     - ``u_reg_cdc.u_ack_sync.q``
 
 The flops are named by their RTL register bits. In the netlist each instance
 has the flattened, escaped name of that bit with a suffix from synthesis, for
@@ -456,13 +449,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final, filled layout of release 1.1 (R12) and then checks them. ``make
-eco1-signoff`` writes the same views of release 1.2 (R13) into
-``build/eco1/handoff/``. Only the GDS, the netlist, the parasitics and the
-timing models differ between the two, because release 1.2 changes Metal1 to
-Metal4 and their vias alone. STATUS[3] and CONTROL[3] exist only in the GDS
-of release 1.2, and the LEF, pins and outline of both releases are the same,
-so either GDS fits the same place in the MCU. Each view is rebuilt when the
+final, filled layout of the 120 MHz part (release 1.5, R23) and then checks
+them. The LEF, pins and outline are those of every earlier release, so the
+GDS fits the same place in the MCU. Each view is rebuilt when the
 content of the layout database, the GDS, the parasitics, the constraints or
 the view script changes, and not when only their dates do.
 
@@ -615,9 +604,9 @@ map. ``make signoff`` runs it with the views.
 133 MHz grade
 -------------
 
-Releases 1.3 and 1.4 are the block for the MCU's faster part, in which ``clk`` runs at
-7.5 ns (133 MHz) in func and mbist. It has the function, registers and pins
-of release 1.2 and the outline, pin order and sides, supply pins, taps and
+Releases 1.3 to 1.5 are the block for the MCU's faster part, in which
+``clk`` runs at 7.5 ns (133 MHz) in func and mbist. It has the function,
+registers and pins of the 120 MHz part and the outline, pin order and sides, supply pins, taps and
 TopMetal2 corridor of release 1.1, so its GDS takes the same place in the
 chip as either earlier release. ``reg_clk`` stays at 33.333 ns and the shift
 mode at 40 ns. The core's and L2's budgets at the ports stay in nanoseconds
@@ -627,13 +616,13 @@ Inside the block the twelve SRAM macros are clocked by a branch of their
 own, ahead of the registers that drive and capture them, which gives the
 macro reads the margin that 7.5 ns takes from them. This is internal to the
 block: the chip sees one ``clk`` pin, and the timing models give the
-insertion delay of the registers. On the final layout of release 1.4 (run
-R22) the registers' physical insertion delay is 1.492 to 1.682 ns at the
-slow corner, 0.952 to 1.066 ns at the typical and 0.642 to 0.733 ns at the
-fast one, and the macros lead the mean of their registers by 0.450 to 0.664,
-0.220 to 0.397 and 0.106 to 0.264 ns. Release 1.4 is release 1.3's layout
-with one register's leaf driver changed to a delay cell, which brings the
-slow corner's register skew within its target, and is the grade's hand-off.
+insertion delay of the registers. On the grade's final layout of release
+1.5 (run R24) the registers' physical insertion delay is 1.639 to 1.867 ns
+at the slow corner, 1.044 to 1.193 ns at the typical and 0.706 to 0.819 ns
+at the fast one, and the macros lead the mean of their registers by 0.499
+to 0.685, 0.270 to 0.417 and 0.149 to 0.265 ns. The slow corner's spread and
+latest register and the fast corner's spread exceed the specification's
+targets, which the README lists as open.
 
 The scan chains are stitched again by the grade's own layout, with the same
 eight chains, ports and clocks. Their lengths and first and last flops are
@@ -642,9 +631,9 @@ in the grade's stitching report (``scan_chains.txt`` in
 flop of the grade's netlist, stitched by location like the others, and not a
 spare cell.
 
-The block draws 99.91 mW at the typical corner on the back-to-back hit
-workload at 7.5 ns, and its drop below the taps is 0.91% on VDD and
-0.89% on VSS against its 1.6% share (runs R18 and R22). A chip that holds the sum to
+The block draws 99.95 mW at the typical corner on the back-to-back hit
+workload at 7.5 ns, and its drop below the taps is 0.95% on VDD and
+0.90% on VSS against its 1.6% share (run R24). A chip that holds the sum to
 the same 1.6% keeps the rest for its grid and lines above the taps.
 
 ``make grade133-signoff`` writes the grade's hand-off views into
@@ -668,7 +657,7 @@ Identification
 --------------
 
 ID (0x4C31_4430) and CONFIG (0x0000_4410) read the same values in releases
-1.1 to 1.4, because the 133 MHz grade has the function of release 1.2.
+1.1 to 1.5, because the 133 MHz grade has the function of the 120 MHz part.
 Software tells the 133 MHz grade by the MCU's part number, since the grade
 is the block of the MCU's faster part. ID and CONFIG do not tell release 1.1
 from release 1.2, and STATUS[3] and CONTROL[3] are present from release 1.2

@@ -544,9 +544,10 @@ rule stands as a limitation that is listed and not shown by a run.
 Hard-fault flag
 ~~~~~~~~~~~~~~~
 
-Release 1.1 (layout R12) is the frozen design. Release 1.2 (layout R13) adds
-one flag for the safety software by a metal-only change on its spare cells.
-It tells a later poll that a hard fault has occurred, which is a parity error
+From release 1.2 the block has one flag for the safety software. Release 1.2
+(layout R13) added it to release 1.1's layout R12 by a metal-only change on
+its spare cells, and every later layout synthesizes it with the rest of the
+RTL. It tells a later poll that a hard fault has occurred, which is a parity error
 found again after the refetch of its line, so that the load ended with
 ``core_rsp_error``. The log cannot serve, because it can be full and
 clear_log is routine upkeep, and neither can COUNT_REPEAT, which
