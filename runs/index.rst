@@ -417,10 +417,40 @@ router's count after detailed routing.
      - 0
      - 803,084
      - r22_release_1_4
+   * - R23a
+     - repaired RTL, 32,614 cells, 120 MHz flow with the die sized from the netlist
+     - filled GDS; die 2269.44 by 1440.18 um, outside the goal, whole run stopped
+     - 
+     - 
+     - 
+     - 17
+     - 0
+     - 
+     - r23_release_1_5
+   * - R23
+     - same, in release 1.1's core of 2224.32 by 1391.04 um
+     - filled GDS with a second Metal5 pass, whole and release sign-off runs
+     - +0.559
+     - 0
+     - +0.091
+     - 2
+     - 0
+     - 823,680
+     - r23_release_1_5
+   * - R24
+     - repaired RTL at 7.5 ns, 32,699 cells, the grade's flow and skew stage
+     - filled GDS, whole and release sign-off runs
+     - +0.506
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 812,370
+     - r23_release_1_5
 
-runs/signoff.csv holds the main figures of the whole sign-off runs of R12
-(``vologda_l1d``), R13 (``vologda_l1d_eco1``) and the 133 MHz grade's R18
-and R22 (``vologda_l1d_133``). The grade's rows before R18 come from sign-off runs
+runs/signoff.csv holds the main figures of the latest whole sign-off run of
+each level: R23 (``vologda_l1d``), R24 (``vologda_l1d_133``) and R13
+(``vologda_l1d_eco1``, release 1.2). The grade's rows before R18 come from sign-off runs
 with ``--only`` on timing and clocks, and their slack is at 7.5 ns. It is written by ``signoff
 run`` with ``--record`` and must not be edited. Each later whole run compares its figures with it.
 

@@ -40,7 +40,7 @@ what = "constant_output"
 names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awprot", "m_axi_wlast", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
 reason = "writes are single 8-byte INCR beats and reads four-beat INCR bursts of 8 bytes, all normal non-cacheable bufferable, unprivileged secure data accesses"
 
-# Crossings. Instance names are those of rtl/vologda_l1d.sv of commit 1d4d46b
+# Crossings. Instance names are those of rtl/vologda_l1d.sv
 # (u_reset_sync, u_reg_reset_sync, u_reg_cdc); rerun --only crossings after an RTL change.
 [[crossing]]
 scheme = "other"
