@@ -30,7 +30,7 @@ same way in [doc/layout_grade133.png](doc/layout_grade133.png).
 | 1.2 | 120 MHz | 0d3bd24 | R13 | SIGNOFF PASS, whole and release run; timing with fill pending (`tool:`) |
 | 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; SIGNOFF FAIL, release run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
 | 1.4 | 133 MHz | 2596b47 | R22 | SIGNOFF PASS on `vologda_l1d_133`, whole and release run; in the same `make signoff`, SIGNOFF PASS on `vologda_l1d` and `vologda_l1d_eco1`; timing with fill pending (`tool:`) |
-| 1.5 | 120 MHz | 251c618 | R23 | SIGNOFF PASS, release run; SIGNOFF FAIL, whole run on the first fill (one Metal5 density window), not repeated on the second pass; hold-cell setup aim missed (pending); timing with fill pending (`tool:`) |
+| 1.5 | 120 MHz | 251c618 | R23 | SIGNOFF PASS, whole and release run on the second Metal5 fill pass (the first fill failed one density window); hold-cell setup aim missed (pending); timing with fill pending (`tool:`) |
 | 1.5 | 133 MHz | 251c618 | R24 | SIGNOFF PASS, whole and release run; clock-tree targets missed (pending); timing with fill pending (`tool:`) |
 
 Releases 1.0 to 1.4 were built from an RTL with four faults, which release
@@ -57,8 +57,9 @@ SIGNOFF PASS (30 passed, record 19 of 19), but its clock tree misses the
 specification's skew targets at the slow and fast corners and its insertion
 target at the slow one. R23's whole run ended SIGNOFF FAIL on one density
 window of its Metal5 fill, with every other check passing (28); after a
-second Metal5 fill pass its release run ended SIGNOFF PASS (30 passed, record 19 of 19). R23 meets every
-clock-tree target, and two of its hold cells keep less setup slack than the
+second Metal5 fill pass its release run ended SIGNOFF PASS (30 passed,
+record 19 of 19), and a second whole run on that GDS SIGNOFF PASS (30
+passed, record 19 of 19). R23 meets every clock-tree target, and two of its hold cells keep less setup slack than the
 specification's aim. The project's checks of both layouts passed, but for
 those two and the grade's clock tree.
 
@@ -107,7 +108,7 @@ core of 2224.32 by 1391.04 um.
 | Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.84% (VDD), 0.82% (VSS) | 0.95% (VDD), 0.90% (VSS) at 7.5 ns | sign-off, whole runs |
 | Power on the back-to-back workload, typical corner |  | 90.37 mW | 99.95 mW | sign-off, whole runs |
 | LVS of the filled GDS | clean | pass | pass | sign-off, whole runs |
-| DRC of the filled GDS, metal, TopMetal2 and active fill | clean | whole run: 1 window under M5Fil.h (24.75% of Metal5); release run on the second Metal5 pass: pass (590 rules and density) | pass | sign-off |
+| DRC of the filled GDS, metal, TopMetal2 and active fill | clean | first fill: 1 window under M5Fil.h (24.75% of Metal5); second Metal5 pass: pass, whole run (862 rules and density) and release run | pass | sign-off |
 | TopMetal2 spacing (TM2.bR) of fill and the chip's supply lines, taps on their own lines | held | pass | pass | own check |
 | Decap share of empty row sites | at least 50% | 60.0% | 60.0% | own check |
 | Spare-cell groups | 2% of cell area, 150 um | 2.73%, 146.1 um | 2.49%, 146.5 um | own check |
@@ -141,18 +142,18 @@ Open items and what was not run:
   against none for R12. Detailed routing cleared it with no violation.
 - R23's whole run found one 800 um window over the logic with 24.75% of
   Metal5 against the kit's 25% (M5Fil.h). A second Metal5 fill pass
-  (flow/metal5_fill.py) now raises it to 27.75%, and R23's release run ran
-  on that GDS. The whole run, whose DRC also runs the kit's extra rules, was
-  not repeated on the new fill, and the project's checks of R23 that read
-  the GDS (layout, fill timing, hand-off views) ran again on it.
+  (flow/metal5_fill.py) now raises it to 27.75%. R23's release run and a
+  second whole run, with the kit's extra rules, passed on that GDS, and the
+  project's checks of R23 ran again on it.
 - Release 1.5 was not signed off by one `make signoff` on a clean clone,
   which would take about three hours here. Its layouts were built with
   `make flow-final` and `make grade133` at `PNR_THREADS=8` in one build
   folder, from the files of 41eddf8 (R23's fill from those of 251c618). The
   project's checks of both ran side by side
   (`make -k -j2 signoff-120-checks grade133-checks`), the two whole runs
-  beside each other with their record options, and the two release runs
-  beside each other after the record was committed. The first whole runs
+  beside each other with their record options, the two release runs
+  beside each other after the record was committed, and last a second
+  whole run of R23 on its second Metal5 pass. The first whole runs
   were stopped when the 120 MHz layout was found to have grown its die, and
   before the mutants that had survived on the repaired lines were caught
   (record r23_release_1_5).
