@@ -50,9 +50,11 @@ Each repair has a test that fails on the RTL before it and passes after
 the 120 MHz part is a new layout (R23) and no longer a metal-only change,
 and the grade is a new layout of the same RTL (R24).
 
-Release 1.5 is commit 251c618, whose RTL, testbench, layouts and record
-were signed off; the commits after it add documents and pending rows. The
-grade's whole run ended SIGNOFF PASS (29 checks passed) and its release run
+Release 1.5 is commit 251c618; the commits after it add documents and
+pending rows. It is not signed off. Its layouts passed their sign-off runs,
+but the grade's clock-tree check and the 120 MHz part's hold-cell check fail
+(signoff/pending), and no single `make signoff` run was made on a clean
+checkout. The grade's whole run ended SIGNOFF PASS (29 checks passed) and its release run
 SIGNOFF PASS (30 passed, record 19 of 19), but its clock tree misses the
 specification's skew targets at the slow and fast corners and its insertion
 target at the slow one. R23's whole run ended SIGNOFF FAIL on one density
