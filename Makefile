@@ -55,8 +55,9 @@ early: place
 # project's own checks on it, then every check of the sign-off command
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
-# The clock-tree and hold-cell checks read the sign-off's own extraction of
-# each corner, which the flow's single SPEF underestimates at the slow corner.
+# The clock-slew, clock-tree and hold-cell checks read the sign-off's own
+# extraction of each corner, which the flow's single SPEF underestimates at
+# the slow corner.
 SIGNOFF_PARASITICS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   FINAL_SPEF_$(firstword $(subst _, ,$(corner)))=$(abspath $(SIGNOFF_OUT))/vologda_l1d/parasitics/$(corner).spef)
 
@@ -88,7 +89,7 @@ signoff-120: flow-final
 
 signoff-120-checks: flow-final flow-routed-picture handoff handoff-cases
 	python3 scripts/power_taps.py --def $(FINAL_DEF) --lines flow/supply_lines.txt --out signoff/power_sources.toml
-	$(MAKE) layout-check layout-cases clock-slew clock-slew-cases fill-timing fill-timing-cases
+	$(MAKE) layout-check layout-cases fill-timing fill-timing-cases
 	$(MAKE) scan-shift scan-shift-cases xcheck-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck xcheck-cases
 	$(MAKE) bist bist-cases bist-synth BIST_NETLIST=$(FINAL_NETLIST)
@@ -96,11 +97,11 @@ signoff-120-checks: flow-final flow-routed-picture handoff handoff-cases
 	$(MAKE) pin-check-netlist PIN_NETLIST=$(SYNTH_NETLIST)
 	$(MAKE) pin-check-netlist PIN_NETLIST=$(FINAL_NETLIST)
 
-# the 120 MHz part's sign-off, then the clock-tree and hold-cell checks on
-# its parasitics
+# the 120 MHz part's sign-off, then the clock-slew, clock-tree and hold-cell
+# checks on its parasitics, each run even where one before it fails
 signoff-120-run: flow-final
 	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/vologda_l1d
-	$(MAKE) clock-tree clock-tree-cases hold-cost hold-cost-cases $(SIGNOFF_PARASITICS)
+	$(MAKE) -k clock-slew clock-slew-cases clock-tree clock-tree-cases hold-cost hold-cost-cases $(SIGNOFF_PARASITICS)
 
 # the 120 MHz part's release run on the same build
 signoff-120-release: flow-final

@@ -148,7 +148,7 @@ flow-routed-picture: $(ROUTED_PICTURE)
 
 # the project's own checks of the final layout
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
-CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
+CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) CLOCK_DEF=$(FINAL_DEF) \
   $(PICTURE_EXE) -no_init -exit $(FLOW_ROOT)/scripts/clock_slew.tcl
 
 layout-check: $(FINAL_DEF) $(FINAL_GDS)
@@ -162,19 +162,23 @@ layout-cases:
 	python3 $(FLOW_ROOT)/scripts/check_layout.py --cases $(FLOW_ROOT)/tests/cases/layout
 
 # Every mode's constraints limit clock-path slew, so a run that finds no
-# limit fails.
+# limit fails. Each corner reads its own SPEF (FINAL_SPEF_slow, _typ, _fast),
+# which sign-off passes as the sign-off's own extraction; every mode and
+# corner is run and reported, even after one fails.
+CLOCK_SLEW_WORK ?= $(FLOW_REPORTS)/clock_slew
 clock-slew: $(FINAL_DEF)
-	set -o pipefail; for mode in func shift mbist; do \
-	  for corner in slow typ fast; do \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC_DIR=$(MODE_SDC_DIR) $(CLOCK_SLEW) \
-	      | grep "^clock slew.*, limit " || exit 1; \
-	  done; \
-	done
+	mkdir -p $(CLOCK_SLEW_WORK)
+	status=0; for mode in func shift mbist; do \
+	  $(foreach corner,slow typ fast,CLOCK_MODE=$$mode CLOCK_CORNER=$(corner) CLOCK_SDC_DIR=$(MODE_SDC_DIR) \
+	    CLOCK_SPEF=$(FINAL_SPEF_$(corner)) $(CLOCK_SLEW) > $(CLOCK_SLEW_WORK)/$${mode}_$(corner).log || status=1; \
+	    grep "^clock slew.*, limit " $(CLOCK_SLEW_WORK)/$${mode}_$(corner).log || status=1;) \
+	done; \
+	exit $$status
 
 # The case adds a clock-path limit that the tree cannot meet, so the script
 # must fail on it and name the pins over the limit.
 clock-slew-cases: $(FINAL_DEF)
-	CLOCK_MODE=func CLOCK_CORNER=typ CLOCK_SDC_DIR=$(FLOW_ROOT)/tests/cases/clock_slew $(CLOCK_SLEW) \
+	CLOCK_MODE=func CLOCK_CORNER=typ CLOCK_SDC_DIR=$(FLOW_ROOT)/tests/cases/clock_slew CLOCK_SPEF=$(FINAL_SPEF_typ) $(CLOCK_SLEW) \
 	  > $(FLOW_REPORTS)/clock_slew_case.txt; status=$$?; \
 	grep "^clock slew" $(FLOW_REPORTS)/clock_slew_case.txt; \
 	if [ $$status -eq 0 ] || ! grep -q "[1-9][0-9]* over$$" $(FLOW_REPORTS)/clock_slew_case.txt; then \

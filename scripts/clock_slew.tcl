@@ -44,6 +44,7 @@ set limit [clock_path_limit $sdc_file ""]
 set worst 0.0
 set worst_pin ""
 set over 0
+set over_pins {}
 set count 0
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} {
@@ -57,6 +58,7 @@ foreach pin [get_pins -hierarchical *] {
   }
   if {$limit ne "" && $slew > $limit} {
     incr over
+    lappend over_pins [list [get_full_name $pin] $slew]
   }
 }
 if {$count == 0} {
@@ -68,6 +70,10 @@ if {$limit eq ""} {
     $mode $corner $count $worst $worst_pin]
   exit 0
 }
-puts [format "clock slew: %s %s, %d pins, worst %.3f ns at %s, limit %.3f ns, %d over" \
+puts [format "clock slew: %s %s, %d pins, worst %.4f ns at %s, limit %.3f ns, %d over" \
   $mode $corner $count $worst $worst_pin $limit $over]
+foreach item [lsort -real -decreasing -index 1 $over_pins] {
+  lassign $item name slew
+  puts [format "clock slew over: %s %s %s %.4f ns" $mode $corner $name $slew]
+}
 exit [expr {$over > 0}]

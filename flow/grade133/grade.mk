@@ -84,7 +84,7 @@ grade133-do-%: $(GRADE_FLOW_SDC)
 grade133-checks: grade133
 	$(MAKE) --no-print-directory flow-routed-picture handoff handoff-cases $(GRADE_FLOW) $(GRADE_LAYOUT) $(GRADE_HANDOFF)
 	python3 scripts/power_taps.py --def $(GRADE_DEF) --lines flow/supply_lines.txt --out signoff/power_sources_133.toml
-	$(MAKE) --no-print-directory $(GRADE_FLOW) $(GRADE_LAYOUT) layout-check clock-slew clock-slew-cases fill-timing fill-timing-cases \
+	$(MAKE) --no-print-directory $(GRADE_FLOW) $(GRADE_LAYOUT) layout-check fill-timing fill-timing-cases \
 	  POWER_SOURCES=$(abspath signoff/power_sources_133.toml)
 	$(MAKE) --no-print-directory $(GRADE_TESTS) scan-shift scan-shift-cases xcheck-layout xcheck LAYOUT_NETLIST=$(GRADE_NETLIST)
 	$(MAKE) --no-print-directory $(GRADE_TESTS) bist bist-synth BIST_NETLIST=$(GRADE_NETLIST) BIST_SYNTH_NETLIST=$(GRADE_SYNTH)
@@ -95,12 +95,12 @@ grade133-checks: grade133
 # --record for the grade's run
 GRADE_SIGNOFF_RECORD ?=
 
-# the grade's sign-off, then the clock-tree and hold-cell checks on its
-# parasitics, each run even where one before it fails
+# the grade's sign-off, then the clock-slew, clock-tree and hold-cell checks
+# on its parasitics, each run even where one before it fails
 grade133-signoff-run: grade133
 	$(GRADE_SIGNOFF_RUN) $(GRADE_SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT)
 	status=0; \
-	for check in clock-tree clock-tree-cases hold-cost hold-cost-cases; do \
+	for check in clock-slew clock-slew-cases clock-tree clock-tree-cases hold-cost hold-cost-cases; do \
 	  $(MAKE) --no-print-directory $(GRADE_FLOW) $(GRADE_LAYOUT) $$check $(GRADE_SIGNOFF_PARASITICS) || status=1; \
 	done; \
 	exit $$status
