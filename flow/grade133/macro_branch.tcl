@@ -45,47 +45,74 @@ proc branch_buffer {name master x y input} {
   return $net
 }
 
-proc centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-# The root stands under the clock pin, below the trunk's root. Each column
-# gets a repeater on the floor of the north band and a driver at the
-# middle of its leaves, and each pair of macros of one kind a leaf between
-# their pin edges, so no net has more than four clock pins.
-set root [branch_buffer macro_branch_root sg13g2_buf_16 $pin_x [expr {[$core yMax] - 40 * $dbu}] ""]
-foreach column {west east} {
-  set leaves [dict filter $groups key $column,*]
-  set points {}
-  dict for {key iterms} $leaves {
-    lappend points {*}[centre $iterms]
-  }
-  set count [expr {[llength $points] / 2}]
+proc centre_of {points} {
   set sum_x 0
   set sum_y 0
   foreach {x y} $points {
     incr sum_x $x
     incr sum_y $y
   }
-  set column_x [expr {$sum_x / $count}]
-  set column_y [expr {$sum_y / $count}]
-  set repeater [branch_buffer macro_branch_${column}_floor sg13g2_buf_16 $column_x [expr {$floor + 20 * $dbu}] $root]
+  set count [expr {[llength $points] / 2}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc centre {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points $x $y
+  }
+  return [centre_of $points]
+}
+
+# The root stands under the clock pin, below the trunk's root. Each column
+# gets a repeater halfway to the floor of the north band, a repeater on that
+# floor, a driver at the middle of its leaves and an upper driver halfway
+# from the floor repeater to the leaves nearer the floor than the column
+# driver, and each pair of macros of one kind a leaf between their pin
+# edges, so no net has more than four clock pins. The parity pair, whose pin
+# edges face the floor, takes the upper driver; the data and tag pairs, in
+# channels that the column driver reaches only around the macros, take the
+# column driver. Every macro's clock thus passes five buffers of the branch,
+# and the long legs to the channels share no wire with the parity pair's.
+set root_y [expr {[$core yMax] - 40 * $dbu}]
+set root [branch_buffer macro_branch_root sg13g2_buf_16 $pin_x $root_y ""]
+foreach column {west east} {
+  set leaves [dict filter $groups key $column,*]
+  set points {}
+  dict for {key iterms} $leaves {
+    lappend points {*}[centre $iterms]
+  }
+  lassign [centre_of $points] column_x column_y
+  set floor_y [expr {$floor + 20 * $dbu}]
+  set middle [branch_buffer macro_branch_${column}_middle sg13g2_buf_16 [expr {($pin_x + $column_x) / 2}] \
+    [expr {($root_y + $floor_y) / 2}] $root]
+  set repeater [branch_buffer macro_branch_${column}_floor sg13g2_buf_16 $column_x $floor_y $middle]
   set driver [branch_buffer macro_branch_$column sg13g2_buf_16 $column_x $column_y $repeater]
+  set upper_leaves {}
+  set upper_points {}
+  dict for {key iterms} $leaves {
+    lassign [centre $iterms] x y
+    if {abs($y - $floor_y) < abs($y - $column_y)} {
+      lappend upper_leaves $key
+      lappend upper_points $x $y
+    }
+  }
+  set upper ""
+  if {[llength $upper_leaves] > 0} {
+    lassign [centre_of $upper_points] x y
+    set upper [branch_buffer macro_branch_${column}_upper sg13g2_buf_16 [expr {($column_x + $x) / 2}] \
+      [expr {($floor_y + $y) / 2}] $repeater]
+  }
   dict for {key iterms} $leaves {
     set kind [lindex [split $key ,] 1]
     lassign [centre $iterms] x y
-    set leaf [branch_buffer macro_branch_${column}_$kind sg13g2_buf_8 $x $y $driver]
+    set input [expr {$key in $upper_leaves ? $upper : $driver}]
+    set leaf [branch_buffer macro_branch_${column}_$kind sg13g2_buf_8 $x $y $input]
     foreach iterm $iterms {
       $iterm connect $leaf
     }
-    puts [format "macro branch: %s %s, %d clock pins, leaf at %.1f %.1f um" $column $kind [llength $iterms] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "macro branch: %s %s, %d clock pins, leaf at %.1f %.1f um, from %s" $column $kind [llength $iterms] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$key in $upper_leaves ? "the upper driver" : "the column driver"}]]
   }
 }
