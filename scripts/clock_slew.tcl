@@ -72,8 +72,12 @@ if {$limit eq ""} {
 }
 puts [format "clock slew: %s %s, %d pins, worst %.4f ns at %s, limit %.3f ns, %d over" \
   $mode $corner $count $worst $worst_pin $limit $over]
-foreach item [lsort -real -decreasing -index 1 $over_pins] {
+# the worst pins over the limit, at most twenty
+foreach item [lrange [lsort -real -decreasing -index 1 $over_pins] 0 19] {
   lassign $item name slew
   puts [format "clock slew over: %s %s %s %.4f ns" $mode $corner $name $slew]
+}
+if {$over > 20} {
+  puts [format "clock slew over: %s %s and %d more pins" $mode $corner [expr {$over - 20}]]
 }
 exit [expr {$over > 0}]
