@@ -20,19 +20,19 @@ vologda_l1d_133,bench_load_hit_latency_cycles,4
 vologda_l1d_133,bench_load_hits_per_cycle,1
 vologda_l1d_133,bench_workload_end_ns,24828.8
 vologda_l1d_133,bench_workload_start_ns,9476.25
-vologda_l1d_133,cell_area_um2,812370
+vologda_l1d_133,cell_area_um2,805450
 vologda_l1d_133,core_area_um2,3.09412e+06
 vologda_l1d_133,die_area_um2,3.25293e+06
 vologda_l1d_133,excepted_endpoints,5658
 vologda_l1d_133,exceptions,7
-vologda_l1d_133,hold_slack_ns,0.045508
+vologda_l1d_133,hold_slack_ns,0.093593
 vologda_l1d_133,max_delays_ns,7.5
 vologda_l1d_133,period_ns,7.5
-vologda_l1d_133,power_mw,99.9454
-vologda_l1d_133,setup_slack_ns,0.506327
+vologda_l1d_133,power_mw,99.9721
+vologda_l1d_133,setup_slack_ns,0.398525
 vologda_l1d_133,synth_cells,32699
 vologda_l1d_133,timed_endpoints,53756
-vologda_l1d_133,wire_length_um,3.43034e+06
+vologda_l1d_133,wire_length_um,3.43513e+06
 vologda_l1d_eco1,bench_load_hit_latency_cycles,4
 vologda_l1d_eco1,bench_load_hits_per_cycle,1
 vologda_l1d_eco1,bench_workload_end_ns,27819.7
