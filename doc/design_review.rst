@@ -17,7 +17,9 @@ grade, by a reader who saw the requirements and the whole plan and
 recomputed L1, L2, L3, the port paths, hold with the macros clocked early,
 the memory BIST paths, the clock targets and the drop at 7.5 ns. Row G5
 was found by release 1.3's sign-off run of the grade, and its fix is in the
-testbench patch. Each other row's fix is in the specification. In the last column, ``test=NAME`` is a
+testbench patch. Row G6 is a miss of release 1.5's grade that the project's
+clock-slew check passed, because it read the flow's extraction; its fix is
+in the grade's macro branch and in the check. Each other row's fix is in the specification. In the last column, ``test=NAME`` is a
 run of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
@@ -428,3 +430,25 @@ run of the testbench, selected with ``+test=NAME``.
        simulation at 7.5 ns, and in R13's at 8.333 ns with the same periods
        as before; ``make align-cases``, where a bound of zero stops the run
        on the guard
+   * - G6
+     - In the grade's layout R24 the macro branch's root drove both
+       columns' floor repeaters over 1,714 um of wire, and each column
+       driver drove the data, tag and parity leaves over about 2,160 um,
+       since Metal4 cannot cross the macros and the legs to the channels
+       run around the column. On the sign-off's extraction the clock-path
+       slew reached 0.2456 ns at ``macro_branch_east_floor/A`` and 0.2213 ns
+       at ``macro_branch_west_data/A`` at the slow corner, and 0.2008 ns at
+       the first at the typical corner, in func, shift and mbist, against
+       the constraints' 0.2 ns. ``make clock-slew`` read the flow's single
+       SPEF, which gave 0.179 ns, and passed.
+     - high
+     - The branch has a repeater halfway from its root to each floor
+       repeater and an upper driver for the parity pair, so no branch wire
+       carries two long legs (specification, Macro clock section).
+       ``make clock-slew`` reads the sign-off's extraction of each corner
+       after the sign-off run, runs every mode and corner even after one
+       fails, and lists the pins over the limit.
+     - ``make clock-slew`` on the sign-off's extraction: R25 worst
+       0.1762 ns at the slow corner (in ``make grade133-signoff-run``), R23
+       0.1741 ns (R23 rebuilt, with the sign-off's parasitics alone); on
+       R24 it fails with the six mode and corner items above

@@ -604,7 +604,7 @@ map. ``make signoff`` runs it with the views.
 133 MHz grade
 -------------
 
-Releases 1.3 to 1.5 are the block for the MCU's faster part, in which
+Releases 1.3 to 1.6 are the block for the MCU's faster part, in which
 ``clk`` runs at 7.5 ns (133 MHz) in func and mbist. It has the function,
 registers and pins of the 120 MHz part and the outline, pin order and sides, supply pins, taps and
 TopMetal2 corridor of release 1.1, so its GDS takes the same place in the
@@ -617,12 +617,11 @@ own, ahead of the registers that drive and capture them, which gives the
 macro reads the margin that 7.5 ns takes from them. This is internal to the
 block: the chip sees one ``clk`` pin, and the timing models give the
 insertion delay of the registers. On the grade's final layout of release
-1.5 (run R24) the registers' physical insertion delay is 1.639 to 1.867 ns
-at the slow corner, 1.044 to 1.193 ns at the typical and 0.706 to 0.819 ns
-at the fast one, and the macros lead the mean of their registers by 0.499
-to 0.685, 0.270 to 0.417 and 0.149 to 0.265 ns. The slow corner's spread and
-latest register and the fast corner's spread exceed the specification's
-targets, which the README lists as open.
+1.6 (run R25) the registers' physical insertion delay is 1.589 to 1.763 ns
+at the slow corner, 1.014 to 1.146 ns at the typical and 0.682 to 0.791 ns
+at the fast one, and the macros lead the mean of their registers by 0.468
+to 0.724, 0.254 to 0.467 and 0.139 to 0.312 ns. The fast corner's spread
+exceeds the specification's target, which the README lists as open.
 
 The scan chains are stitched again by the grade's own layout, with the same
 eight chains, ports and clocks. Their lengths and first and last flops are
@@ -631,9 +630,9 @@ in the grade's stitching report (``scan_chains.txt`` in
 flop of the grade's netlist, stitched by location like the others, and not a
 spare cell.
 
-The block draws 99.95 mW at the typical corner on the back-to-back hit
-workload at 7.5 ns, and its drop below the taps is 0.95% on VDD and
-0.90% on VSS against its 1.6% share (run R24). A chip that holds the sum to
+The block draws 99.97 mW at the typical corner on the back-to-back hit
+workload at 7.5 ns, and its drop below the taps is 0.92% on VDD and
+0.89% on VSS against its 1.6% share (run R25). A chip that holds the sum to
 the same 1.6% keeps the rest for its grid and lines above the taps.
 
 ``make grade133-signoff`` writes the grade's hand-off views into
@@ -657,7 +656,7 @@ Identification
 --------------
 
 ID (0x4C31_4430) and CONFIG (0x0000_4410) read the same values in releases
-1.1 to 1.5, because the 133 MHz grade has the function of the 120 MHz part.
+1.1 to 1.6, because the 133 MHz grade has the function of the 120 MHz part.
 Software tells the 133 MHz grade by the MCU's part number, since the grade
 is the block of the MCU's faster part. ID and CONFIG do not tell release 1.1
 from release 1.2, and STATUS[3] and CONTROL[3] are present from release 1.2

@@ -1257,9 +1257,10 @@ of the slow corner. ``make clock-tree`` measures every figure at every corner
 on the sign-off's extraction of the final layout, in the func mode (the
 shift mode, which opens every clock gate, moves no arrival), and fails where
 one is over its target. ``make clock-slew`` reads the slew at every pin of
-both trees (buffers, gates and clock pins) in every mode at every corner
-and fails where one is over the clock-path limit. ``reg_clk`` has its own
-small tree in the north band's west part, and its skew is held to the same
+both trees (buffers, gates and clock pins), and of the grade's macro
+branch, in every mode at every corner on the sign-off's extraction of that
+corner, and fails where one is over the clock-path limit. ``reg_clk`` has
+its own small tree in the north band's west part, and its skew is held to the same
 target.
 
 Before routing, the layout times the trunk's nets by the layers that they
@@ -1494,19 +1495,29 @@ and the capture registers stay on the register taps.
 
 The branch is built by the tree script before the register tree. Its root,
 an sg13g2_buf_16, stands under the clock pin 40 um below the core's top
-edge, beside the trunk's root. Each macro column has a repeater on the floor
-of the north band and a driver at the middle of its leaves, and each pair of
-macros of one kind (data, tag and parity) has a leaf between its two pin
-edges, so that no branch net drives more than four clock pins. The branch's
-nets take the trunk's rule (twice the width and spacing, on Metal4 and
-Metal5). The root's input stays open while the tree builder builds the
-register tree, so the builder neither buffers nor balances the branch. Once
-the tree is built the root joins the clock port, and delay stages of one
+edge, beside the trunk's root. Each macro column has a repeater halfway
+from the root to the floor of the north band, a repeater on that floor, a
+driver at the middle of its leaves and an upper driver between the floor
+repeater and the parity pair, and each pair of macros of one kind (data,
+tag and parity) has a leaf between its two pin edges, so that no branch net
+drives more than four clock pins. The parity pair's pin edges face the
+floor, and its leaf takes the upper driver; the data and tag leaves sit in
+channels that Metal4 reaches only around the macros, over about 1.2 mm
+of wire from the column driver, and take the column driver. Every macro's clock
+thus passes five buffers of the branch, and no branch wire carries the long
+legs of two others, which keeps every branch pin under the clock-path limit
+of 0.2 ns: the worst, the column driver's input, is 0.176 ns at the slow
+corner on the sign-off's extraction of R25. The branch's nets take the
+trunk's rule (twice the width and spacing, on Metal4 and Metal5). The
+root's input stays open while the tree builder builds the register tree,
+so the builder neither buffers nor balances the branch. Once the tree is
+built the root joins the clock port, and delay stages of one
 sg13g2_buf_2 each go between the port and the root until the mean lead,
 on placement parasitics at the slow corner, is within half a stage of
 0.70 ns. Placement parasitics read the branch's long wires short: on the
-sign-off's extraction of the routed layout the lead comes about 0.2 ns
-below that estimate (runs R14 and R15), so the aim of 0.70 ns gives the
+sign-off's extraction of the routed layout the lead came about 0.2 ns
+below that estimate in runs R14 and R15, and 0.06 ns below it in R25
+(mean 0.653 ns placed, 0.590 ns routed), so the aim of 0.70 ns gives the
 routed lead below.
 
 The lead of a macro is the mean clock arrival of the registers that drive
@@ -1520,16 +1531,16 @@ macro, with the physical arrivals (no derate, no uncertainty) that
 
    * - Corner
      - Window
-     - Lead of the final layout (run R18)
+     - Lead of the final layout (run R25)
    * - Slow
      - 0.30 to 1.00 ns
-     - 0.450 to 0.664 ns
+     - 0.468 to 0.724 ns
    * - Typical
      - 0.00 to 1.00 ns
-     - 0.220 to 0.397 ns
+     - 0.254 to 0.467 ns
    * - Fast
      - 0.00 to 1.00 ns
-     - 0.106 to 0.264 ns
+     - 0.139 to 0.312 ns
 
 The lower bound at the slow corner is the least lead that gives the reads
 0.3 ns of margin. The macros' own branch parts from the capture registers'
