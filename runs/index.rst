@@ -447,9 +447,19 @@ router's count after detailed routing.
      - 0
      - 812,370
      - r23_release_1_5
+   * - R25
+     - same, the macro branch with halfway repeaters and an upper driver for the parity pair
+     - filled GDS, whole and release sign-off runs
+     - +0.399
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 805,450
+     - r25_release_1_6
 
 runs/signoff.csv holds the main figures of the latest whole sign-off run of
-each level: R23 (``vologda_l1d``), R24 (``vologda_l1d_133``) and R13
+each level: R23 (``vologda_l1d``), R25 (``vologda_l1d_133``) and R13
 (``vologda_l1d_eco1``, release 1.2). The grade's rows before R18 come from sign-off runs
 with ``--only`` on timing and clocks, and their slack is at 7.5 ns. It is written by ``signoff
 run`` with ``--record`` and must not be edited. Each later whole run compares its figures with it.

@@ -10,7 +10,8 @@ buffers and an AXI4 master toward L2. The block is one flat level,
 `vologda_l1d`, in IHP SG13G2 at 120 MHz: about 32,600 cells after
 synthesis and twelve SRAM macros. The 133 MHz grade, `vologda_l1d_133`, has
 the same function and outline for the MCU's faster part. Release 1.5 builds
-both from the repaired RTL.
+both from the repaired RTL, and release 1.6 rebuilds the grade's macro clock
+branch.
 
 ![layout of the 120 MHz part](doc/layout_routed.png)
 
@@ -18,7 +19,7 @@ The final layout of the 120 MHz part (run R23 of [runs/](runs/index.rst)):
 two columns of SRAM macros against the south edge with the data and tag
 channels between their pin edges, the logic in the north band and the spine,
 the Metal5 and TopMetal1 supply straps, and the 441 north and 96 west pins.
-Signal wires and fill are not drawn. The grade's layout R24 is drawn in the
+Signal wires and fill are not drawn. The grade's layout R25 is drawn in the
 same way in [doc/layout_grade133.png](doc/layout_grade133.png).
 
 ## Status
@@ -31,7 +32,8 @@ same way in [doc/layout_grade133.png](doc/layout_grade133.png).
 | 1.3 | 133 MHz | da12f5f | R18 | SIGNOFF OPEN, whole run; SIGNOFF FAIL, release run; not signed off: testbench run test=repeat_flag (bench, coverage, mutants, gate simulation) and the slow corner's register skew pending; timing with fill pending (`tool:`) |
 | 1.4 | 133 MHz | 2596b47 | R22 | SIGNOFF PASS on `vologda_l1d_133`, whole and release run; in the same `make signoff`, SIGNOFF PASS on `vologda_l1d` and `vologda_l1d_eco1`; timing with fill pending (`tool:`) |
 | 1.5 | 120 MHz | 251c618 | R23 | SIGNOFF PASS, whole and release run on the second Metal5 fill pass (the first fill failed one density window); hold-cell setup aim missed (pending); timing with fill pending (`tool:`) |
-| 1.5 | 133 MHz | 251c618 | R24 | SIGNOFF PASS, whole and release run; clock-tree targets missed (pending); timing with fill pending (`tool:`) |
+| 1.5 | 133 MHz | 251c618 | R24 | SIGNOFF PASS, whole and release run; clock-tree targets missed (pending); clock-path slew over 0.2 ns at two macro-branch pins (known issue); timing with fill pending (`tool:`) |
+| 1.6 | 133 MHz | bc69778 | R25 | SIGNOFF PASS, whole and release run; fast corner's register skew missed (pending); timing with fill pending (`tool:`) |
 
 Releases 1.0 to 1.4 were built from an RTL with four faults, which release
 1.5 repairs in both parts:
@@ -63,7 +65,23 @@ second Metal5 fill pass its release run ended SIGNOFF PASS (30 passed,
 record 19 of 19), and a second whole run on that GDS SIGNOFF PASS (30
 passed, record 19 of 19). R23 meets every clock-tree target, and two of its hold cells keep less setup slack than the
 specification's aim. The project's checks of both layouts passed, but for
-those two and the grade's clock tree.
+those two and the grade's clock tree. The grade's layout R24 also breaks
+the constraints' limit on clock-path slew at two pins of its macro branch,
+which neither the sign-off nor the project's check of that release saw
+(Known issues).
+
+Release 1.6 is the grade alone, commit bc69778; the commits after it add
+documents and the pending row's figures. Its macro branch has a repeater
+halfway from its root to each column's floor repeater and an upper driver
+for the parity pair, so no branch wire carries two long legs, and the
+project's clock-slew check now reads the sign-off's extraction. It is not
+signed off: its layout R25 passed its whole run (SIGNOFF PASS, 29 passed)
+and its release run (SIGNOFF PASS, 30 passed, record 19 of 19), and its
+clock-path slew is at most 0.1762 ns in every mode and corner, but the
+register skew at the fast corner is 0.109 ns against the specification's
+0.10 ns (signoff/pending), and no single `make signoff` run was made on a
+clean checkout. The 120 MHz part stays release 1.5's R23, whose clock-path
+slew on the sign-off's extraction is at most 0.1741 ns.
 
 How each release was built and run, its sign-off lines and what it left
 unrun are in its record:
@@ -73,19 +91,24 @@ unrun are in its record:
 [runs/r18_release_1_3.rst](runs/r18_release_1_3.rst) (1.3, after
 [runs/r14_grade_lead.rst](runs/r14_grade_lead.rst) and
 [runs/r16_grade_skew.rst](runs/r16_grade_skew.rst)),
-[runs/r22_release_1_4.rst](runs/r22_release_1_4.rst) (1.4) and
-[runs/r23_release_1_5.rst](runs/r23_release_1_5.rst) (1.5). The table of
+[runs/r22_release_1_4.rst](runs/r22_release_1_4.rst) (1.4),
+[runs/r23_release_1_5.rst](runs/r23_release_1_5.rst) (1.5) and
+[runs/r25_release_1_6.rst](runs/r25_release_1_6.rst) (1.6). The table of
 every run is [runs/index.rst](runs/index.rst), and the figures of releases
 1.1 to 1.4 stand in the README of commit 7acdd10 and in their records.
 
-The figures below come from the whole sign-off runs of R23 and R24 on the
-files of 41eddf8, which recorded them in runs/signoff.csv (fc8f69f), from
-R23's release run on the GDS of 251c618, and from the project's checks on
-the same build (R23's checks that read the GDS ran again on 251c618's). Both
-layouts are built from one RTL in the die of 2264.64 by 1436.40 um with a
-core of 2224.32 by 1391.04 um.
+The figures of R23 below come from its whole sign-off run on the files of
+41eddf8, which recorded them in runs/signoff.csv (fc8f69f), from its
+release run on the GDS of 251c618, and from the project's checks on the
+same build (its checks that read the GDS ran again on 251c618's); its
+clock-path slew comes from a rebuild of R23 on the files of 15849e8, with
+the sign-off's parasitics alone. The figures of R25 come from its whole
+sign-off run on the files of 15849e8, which recorded them in
+runs/signoff.csv (bc69778), and from the project's checks on the same
+build. Both layouts are built from one RTL in the die of 2264.64 by 1436.40
+um with a core of 2224.32 by 1391.04 um.
 
-| Targets against results | Target | R23, 120 MHz | R24, 133 MHz | Run |
+| Targets against results | Target | R23, 120 MHz | R25, 133 MHz | Run |
 |---|---|---|---|---|
 | Load hits per cycle, back-to-back workload | 1.0 | 1.0 | 1.0 | sign-off, whole runs |
 | Longest load-hit latency | at most 5 cycles | 4 | 4 | sign-off, whole runs |
@@ -94,26 +117,26 @@ core of 2224.32 by 1391.04 um.
 | Line and branch coverage | 90% | 99.1%, 98.7% | 99.1%, 98.7% | sign-off, whole runs |
 | Logic cells (no buffers or ties) | about 30,000 (at most 45,000) | 31,118 | 31,089 (synthesis at 7.5 ns) | sign-off, whole runs |
 | Die area | 3,252,000 to 3,254,000 um2 | 3,252,929 um2 | 3,252,929 um2 | sign-off, whole runs |
-| Starting and final utilization | 53% | 53.19%, 58.41% | 53.22%, 58.04% | own check |
-| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.559 ns, worst hold +0.091 ns | worst setup +0.506 ns, worst hold +0.046 ns, at 7.5 ns | sign-off, whole runs |
-| Timing with the metal fill (own extraction at nominal RC) | no negative slack | setup +0.710 ns with fill, +0.839 ns without; hold +0.099 ns with, +0.094 ns without | setup +0.488 ns with fill, +0.508 ns without; hold +0.058 ns with, +0.055 ns without | own check |
-| Transitions on data and clock paths, every mode and corner | 0.6 ns, 0.2 ns | pass, worst data 0.539 ns | pass, worst data 0.523 ns | sign-off, whole runs |
-| Slew at every clock-network pin, every mode and corner | at most 0.2 ns | 0.150 ns at the slow corner, on the flow's extraction | 0.179 ns at the slow corner, on the flow's extraction | own check |
-| Clock insertion and skew, slow / typical / fast | 1.85 / 1.20 / 0.85 ns, 0.20 / 0.15 / 0.10 ns | 1.683 / 1.074 / 0.738 ns, 0.192 / 0.110 / 0.076 ns | 1.867 / 1.193 / 0.819 ns, 0.228 / 0.149 / 0.113 ns (registers alone): **missed**, pending | own check on the sign-off's extraction |
-| Macro clock against its driving and capturing registers | 0.10 / 0.08 / 0.06 ns (grade: lead within 0.30-1.00 / 0-1.00 / 0-1.00 ns) | 0.079 / 0.038 / 0.029 ns | lead 0.499-0.685 / 0.270-0.417 / 0.149-0.265 ns | own check on the sign-off's extraction |
-| Setup slack through any hold cell | at least 1.0 ns | +0.828 ns at two chained hold cells, 479 hold cells: **missed**, pending | +1.586 ns, 170 hold cells | own check on the sign-off's extraction |
+| Starting and final utilization | 53% | 53.19%, 58.41% | 53.22%, 57.82% | own check |
+| Setup and hold, func, shift and mbist, slow, typical and fast corners, 5% OCV | no negative slack | worst setup +0.559 ns, worst hold +0.091 ns | worst setup +0.399 ns, worst hold +0.094 ns, at 7.5 ns | sign-off, whole runs |
+| Timing with the metal fill (own extraction at nominal RC) | no negative slack | setup +0.710 ns with fill, +0.839 ns without; hold +0.099 ns with, +0.094 ns without | setup +0.420 ns with fill, +0.441 ns without; hold +0.093 ns with, +0.092 ns without | own check |
+| Transitions on data and clock paths, every mode and corner | 0.6 ns, 0.2 ns | pass, worst data 0.539 ns | pass, worst data 0.500 ns | sign-off, whole runs |
+| Slew at every clock-network pin, every mode and corner | at most 0.2 ns | 0.1741 ns at the slow corner | 0.1762 ns at the slow corner (R24: 0.2456 ns, **over**, known issue) | own check on the sign-off's extraction |
+| Clock insertion and skew, slow / typical / fast | 1.85 / 1.20 / 0.85 ns, 0.20 / 0.15 / 0.10 ns | 1.683 / 1.074 / 0.738 ns, 0.192 / 0.110 / 0.076 ns | 1.763 / 1.146 / 0.791 ns, 0.174 / 0.133 / 0.109 ns (registers alone): fast skew **missed**, pending | own check on the sign-off's extraction |
+| Macro clock against its driving and capturing registers | 0.10 / 0.08 / 0.06 ns (grade: lead within 0.30-1.00 / 0-1.00 / 0-1.00 ns) | 0.079 / 0.038 / 0.029 ns | lead 0.468-0.724 / 0.254-0.467 / 0.139-0.312 ns | own check on the sign-off's extraction |
+| Setup slack through any hold cell | at least 1.0 ns | +0.828 ns at two chained hold cells, 479 hold cells: **missed**, pending | +1.612 ns, 171 hold cells | own check on the sign-off's extraction |
 | Port budgets, clock skew at port registers, slew, capacitance, fanout | the limits | pass | pass | sign-off, whole runs |
 | Equivalence with the synthesized netlist and the RTL | proved | pass | pass | sign-off, whole runs |
 | Clock-domain crossings | listed schemes | pass, 78 crossings | pass, 78 crossings | sign-off, whole runs |
 | Global route | no overflow | 2 tracks on 2 gcell edges: **missed**; router 0 violations | 0 | flow |
 | Routing, opens and shorts, antennas | none | pass, 0 router violations | pass, 0 router violations | sign-off, whole runs |
-| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.84% (VDD), 0.82% (VSS) | 0.95% (VDD), 0.90% (VSS) at 7.5 ns | sign-off, whole runs |
-| Power on the back-to-back workload, typical corner |  | 90.37 mW | 99.95 mW | sign-off, whole runs |
+| Static IR drop at the five taps per rail | 1.6% at the workload's power | 0.84% (VDD), 0.82% (VSS) | 0.92% (VDD), 0.89% (VSS) at 7.5 ns | sign-off, whole runs |
+| Power on the back-to-back workload, typical corner |  | 90.37 mW | 99.97 mW | sign-off, whole runs |
 | LVS of the filled GDS | clean | pass | pass | sign-off, whole runs |
 | DRC of the filled GDS, metal, TopMetal2 and active fill | clean | first fill: 1 window under M5Fil.h (24.75% of Metal5); second Metal5 pass: pass, whole run (862 rules and density) and release run | pass | sign-off |
 | TopMetal2 spacing (TM2.bR) of fill and the chip's supply lines, taps on their own lines | held | pass | pass | own check |
 | Decap share of empty row sites | at least 50% | 60.0% | 60.0% | own check |
-| Spare-cell groups | 2% of cell area, 150 um | 2.73%, 146.1 um | 2.49%, 146.5 um | own check |
+| Spare-cell groups | 2% of cell area, 150 um | 2.73%, 146.1 um | 2.51%, 146.5 um | own check |
 | Scan shift through every chain | 8 chains | 8 of 8 on the final netlist | 8 of 8 on the final netlist | own check |
 | Control outputs known after reset, four-state | none unknown | none unknown (RTL, synthesized and final netlists) | none unknown (RTL, synthesized and final netlists) | own check |
 | Memory BIST test on the final netlist | pass | pass on the final and synthesized netlists | pass on the final and synthesized netlists | own check |
@@ -121,18 +144,39 @@ core of 2224.32 by 1391.04 um.
 | Register crossing under `rst_n`, every subset of flops held back | pass, and fail on the old reset | 16 of 16 subsets pass; the case fails 16 of 16 | the same RTL | own check |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked, in build/handoff/ | built and checked, in build/grade133/handoff/ | own check |
 
+Known issues:
+
+- Release 1.5's grade (R24, commit 251c618) breaks the constraints' limit
+  of 0.2 ns on clock-path slew at two pins of its macro clock branch, on the
+  sign-off's extraction, in six items of the sign-off's electrical group:
+  - `vologda_l1d_133:electrical:slew/func/slow_1p08V_125C`: 2 pins over,
+    `macro_branch_east_floor/A` 0.2456 ns and `macro_branch_west_data/A`
+    0.2213 ns;
+  - `vologda_l1d_133:electrical:slew/func/typ_1p20V_25C`: 1 pin over,
+    `macro_branch_east_floor/A` 0.2008 ns;
+  - `vologda_l1d_133:electrical:slew/shift/slow_1p08V_125C` and
+    `vologda_l1d_133:electrical:slew/mbist/slow_1p08V_125C`: the same 2
+    pins, 0.2456 ns and 0.2213 ns;
+  - `vologda_l1d_133:electrical:slew/shift/typ_1p20V_25C` and
+    `vologda_l1d_133:electrical:slew/mbist/typ_1p20V_25C`: the same pin,
+    0.2008 ns.
+
+  The sign-off's electrical check passed these items, and the project's
+  clock-slew check of that release read the flow's own SPEF (0.179 ns) and
+  passed too. Release 1.6 (R25) meets the limit in every mode and corner
+  (worst 0.1762 ns), and the check now reads the sign-off's extraction
+  (record r25_release_1_6, review row G6).
+
 Open items and what was not run:
 
-- The grade's layout R24 misses the specification's clock-tree targets,
-  which stand in signoff/pending: at the slow corner its registers arrive
-  from 1.639 to 1.867 ns (skew 0.228 ns against 0.20 ns, and the latest
-  over the insertion target of 1.85 ns), and at the fast corner from 0.706
-  to 0.819 ns (skew 0.113 ns against 0.10 ns). The tree builder's latency on the repaired netlist is 1.63 to 1.76 ns against 1.43
-  to 1.55 ns on R22's netlist, at the same depth of 8 to 9 levels, and the
-  macro branch took one delay stage to keep its lead. The skew stage, which
-  delays only registers alone on their leaf, changed 11 leaves and moved
-  neither end, since both ends are whole leaves: four early leaves of 25
-  registers, and late leaves behind one clock gate and on the west column.
+- The grade's layout R25 misses the specification's register skew target
+  at the fast corner, which stands in signoff/pending: its registers arrive
+  from 0.682 to 0.791 ns (skew 0.109 ns against 0.10 ns). The slow corner
+  (1.589 to 1.763 ns, skew 0.174 ns) and the typical one (skew 0.133 ns)
+  meet their targets. The skew stage, which delays only registers alone on
+  their leaf, changed four leaves and then found none to change: all 842
+  sinks before 0.696 ns at the fast corner share their leaves, the earliest
+  being spare flops.
 - In R23 two chained hold cells (hold25710, an sg13g2_dlygate4sd3_1, and
   hold25711, an sg13g2_dlygate4sd2_1) on the net `_00611_`, the arbiter's
   decode of `u_arbiter.plan_now_kind`, leave +0.828 ns of setup slack at the
@@ -147,6 +191,12 @@ Open items and what was not run:
   (flow/metal5_fill.py) now raises it to 27.75%. R23's release run and a
   second whole run, with the kit's extra rules, passed on that GDS, and the
   project's checks of R23 ran again on it.
+- Release 1.6 was not signed off by one `make signoff` on a clean clone.
+  R25 was built with `make grade133` at `PNR_THREADS=8` from the files of
+  15849e8, its checks and whole run ran side by side
+  (`make -j2 grade133-checks grade133-signoff-run`), and its release run
+  followed on the same build after its record was committed. R23's whole
+  run was not repeated; R23 was rebuilt only for its clock-path slew.
 - Release 1.5 was not signed off by one `make signoff` on a clean clone,
   which would take about three hours here. Its layouts were built with
   `make flow-final` and `make grade133` at `PNR_THREADS=8` in one build
@@ -178,14 +228,16 @@ Open items and what was not run:
   judges the mutants, passes it; the turn-order test catches mutant 96 in
   both.
 - The macros' lead in the grade is tuned on placement parasitics, which
-  read it about 0.2 ns longer than the routed layout, so the aim of 0.70 ns
-  rests on runs R14 and R15 rather than on a model of the branch's wires.
+  read it about 0.2 ns longer than the routed layout in runs R14 and R15,
+  and 0.06 ns longer in R25 (mean 0.653 ns placed, 0.590 ns routed), so the
+  aim of 0.70 ns rests on those runs rather than on a model of the
+  branch's wires.
 - Timing with the metal fill stands in signoff/pending as a `tool:` row,
   and no release is signed off on it. The fill is drawn into the GDS alone,
   and the sign-off extracts from the layout database. The project's
   `make fill-timing` times the GDS's fill as grounded metal and gives setup
   +0.710 ns with fill and +0.839 ns without, and hold +0.099 ns, on R23,
-  and +0.488 ns, +0.508 ns and +0.058 ns on R24. It was last tried with the
+  and +0.420 ns, +0.441 ns and +0.093 ns on R25. It was last tried with the
   sign-off's version 1.6d on R22: the final DEF with its 828,496 fill
   shapes in its fill section gave a SPEF identical, but for its date, to
   the one without at every corner.
@@ -201,7 +253,7 @@ Open items and what was not run:
   (trial global route of T7, design review row 8).
 - A stricter copy of the kit's antenna deck found nothing on R12's filled
   GDS (26 minutes in KLayout). It is run by hand, outside `make signoff`,
-  and was not run on R23 or R24.
+  and was not run on R23, R24 or R25.
 - The release run's DRC leaves out the kit's extra rules, which a release
   of over 10,000 cells skips. The whole run before it runs them.
 - No testbench run can fill the event queue, so its drop rule (design
@@ -235,8 +287,8 @@ without the alignment search (`make align-cases`).
 
 `make signoff` rebuilds both layouts from the RTL to the filled GDS and the
 hand-off views, runs the project's own checks on them, then every check of
-the sign-off command, and last the clock-tree and hold-cell checks on the
-sign-off's parasitics. The two layouts are built one after the other, their
+the sign-off command, and last the clock-slew, clock-tree and hold-cell
+checks on the sign-off's parasitics. The two layouts are built one after the other, their
 project checks run side by side, and their sign-off runs take turns (the
 grade first). It ends with one verdict line for each level and exits
 non-zero unless both end SIGNOFF PASS and every project check passes. The
@@ -245,7 +297,7 @@ make targets and files of each layout:
 | Layout | Build | Sign-off | Release run | Configuration | Hand-off views | Record option |
 |---|---|---|---|---|---|---|
 | 120 MHz part (R23) | `make flow-final` | `make signoff-120` | `make signoff-120-release` | signoff/vologda_l1d.toml | build/handoff/ (`make handoff`) | `SIGNOFF_RECORD=--record` |
-| 133 MHz grade (R24) | `make grade133` | `make grade133-signoff` | `make grade133-release` | signoff/vologda_l1d_133.toml | build/grade133/handoff/ | `GRADE_SIGNOFF_RECORD=--record` |
+| 133 MHz grade (R25) | `make grade133` | `make grade133-signoff` | `make grade133-release` | signoff/vologda_l1d_133.toml | build/grade133/handoff/ | `GRADE_SIGNOFF_RECORD=--record` |
 
 `make grade133` builds the grade from the same RTL with its own constraints
 (constraints/grade133/) and settings (flow/grade133/) in build/grade133/,
