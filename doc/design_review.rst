@@ -450,5 +450,5 @@ run of the testbench, selected with ``+test=NAME``.
        fails, and lists the pins over the limit.
      - ``make clock-slew`` on the sign-off's extraction: R25 worst
        0.1762 ns at the slow corner (in ``make grade133-signoff-run``), R23
-       0.1741 ns (R23 rebuilt, with the sign-off's parasitics alone); on
-       R24 it fails with the six mode and corner items above
+       0.1741 ns (in ``make signoff-120-run``); on R24 it fails with the
+       six mode and corner items above

@@ -181,16 +181,45 @@ empty home folder passed on a clean clone of 5fdc446 in 8 minutes.
 The 120 MHz part
 ----------------
 
-R23 was rebuilt from the files of 15849e8 (``make flow-final``), its
-parasitics extracted by the sign-off alone (``--only parasitics``), and
-``make clock-slew clock-slew-cases`` run on them. It passes in every mode,
-worst 0.1741 ns at ``clkbuf_3_0_0_clock_trunk_spine_clk/A`` at the slow
-corner, and its failing case fails with 1,885 pins over its 0.05 ns limit.
-R23's whole run was not repeated.
+R23 was first rebuilt in the working build folder from the files of
+15849e8 (``make flow-final``), its parasitics extracted by the sign-off
+alone (``--only parasitics``), and ``make clock-slew clock-slew-cases`` run
+on them. It passes in every mode, worst 0.1741 ns at
+``clkbuf_3_0_0_clock_trunk_spine_clk/A`` at the slow corner, and its failing
+case fails with 1,885 pins over its 0.05 ns limit.
+
+make signoff on a clean clone
+-----------------------------
+
+``make -k signoff PNR_THREADS=8 SIGNOFF_JOBS=10`` on a clean clone of
+2a403ed, whose design files, scripts and configuration are those of
+bc69778, with an empty build folder, took 115 minutes. The final DEFs of
+R23 and R25 equal those of the working build (sha256 3226d1fa... and
+6fe88b22...). The project's checks of both layouts passed side by side,
+and the whole runs, without their record option, took turns:
+
+.. code-block:: text
+
+   SIGNOFF PASS vologda_l1d_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vologda_l1d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock slew: func slow, 10605 pins, worst 0.1762 ns at clkbuf_0__00578_/A, limit 0.200 ns, 0 over    (R25)
+   clock slew: func slow, 10549 pins, worst 0.1741 ns at clkbuf_3_0_0_clock_trunk_spine_clk/A, limit 0.200 ns, 0 over    (R23)
+   hold cost: func slow, 479 hold cells (183 sg13g2_dlygate, 296 other), 0 on no timed path,
+     worst setup slack +0.828 ns at hold25710 (sg13g2_dlygate4sd3_1), aim +1.000 ns, 2 below the aim    (R23)
+   sign-off verdict: vologda_l1d_133 SIGNOFF PASS (4 n/a, 30 pass)
+   sign-off verdict: vologda_l1d SIGNOFF PASS (4 n/a, 30 pass)
+   make: *** [Makefile:74: signoff] Error 1
+
+Both record checks found 19 of 19 figures equal. R25's clock-tree figures
+are those above, and R23's those of release 1.5 (skew 0.192 / 0.110 /
+0.076 ns). ``make signoff`` exits non-zero on the two misses of the
+project's checks that stand in signoff/pending: R25's fast-corner skew and
+R23's two hold cells.
 
 What was not run
 ----------------
 
-- One ``make signoff`` on a clean clone.
+- R23's release run on this release's files; the release runs are not
+  part of ``make signoff``.
 - An ECO for R25's fast-corner skew or R23's two hold cells.
 - The protocol models (``make model``) and the stricter antenna deck.

@@ -79,9 +79,14 @@ signed off: its layout R25 passed its whole run (SIGNOFF PASS, 29 passed)
 and its release run (SIGNOFF PASS, 30 passed, record 19 of 19), and its
 clock-path slew is at most 0.1762 ns in every mode and corner, but the
 register skew at the fast corner is 0.109 ns against the specification's
-0.10 ns (signoff/pending), and no single `make signoff` run was made on a
-clean checkout. The 120 MHz part stays release 1.5's R23, whose clock-path
-slew on the sign-off's extraction is at most 0.1741 ns.
+0.10 ns (signoff/pending). One `make signoff` on a clean clone of 2a403ed,
+whose design files are those of bc69778, rebuilt both layouts with final
+DEFs equal to those of the working build, ended SIGNOFF PASS on
+`vologda_l1d_133` and on `vologda_l1d` (30 passed each, record 19 of 19),
+and exited non-zero on the two misses of the project's checks: the grade's
+fast-corner skew and R23's hold cells. The 120 MHz part stays release
+1.5's R23, whose clock-path slew on the sign-off's extraction is at most
+0.1741 ns.
 
 How each release was built and run, its sign-off lines and what it left
 unrun are in its record:
@@ -101,8 +106,7 @@ The figures of R23 below come from its whole sign-off run on the files of
 41eddf8, which recorded them in runs/signoff.csv (fc8f69f), from its
 release run on the GDS of 251c618, and from the project's checks on the
 same build (its checks that read the GDS ran again on 251c618's); its
-clock-path slew comes from a rebuild of R23 on the files of 15849e8, with
-the sign-off's parasitics alone. The figures of R25 come from its whole
+clock-path slew comes from the `make signoff` of 2a403ed. The figures of R25 come from its whole
 sign-off run on the files of 15849e8, which recorded them in
 runs/signoff.csv (bc69778), and from the project's checks on the same
 build. Both layouts are built from one RTL in the die of 2264.64 by 1436.40
@@ -191,12 +195,11 @@ Open items and what was not run:
   (flow/metal5_fill.py) now raises it to 27.75%. R23's release run and a
   second whole run, with the kit's extra rules, passed on that GDS, and the
   project's checks of R23 ran again on it.
-- Release 1.6 was not signed off by one `make signoff` on a clean clone.
-  R25 was built with `make grade133` at `PNR_THREADS=8` from the files of
-  15849e8, its checks and whole run ran side by side
-  (`make -j2 grade133-checks grade133-signoff-run`), and its release run
-  followed on the same build after its record was committed. R23's whole
-  run was not repeated; R23 was rebuilt only for its clock-path slew.
+- R25's recorded whole run and its release run were made in a working
+  build folder (record r25_release_1_6); the `make signoff` of 2a403ed on a
+  clean clone (115 minutes) then repeated both layouts, their project
+  checks and whole runs, with the results above. The release runs are not
+  part of `make signoff`, and R23's release run was not repeated.
 - Release 1.5 was not signed off by one `make signoff` on a clean clone,
   which would take about three hours here. Its layouts were built with
   `make flow-final` and `make grade133` at `PNR_THREADS=8` in one build
